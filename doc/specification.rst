@@ -1,0 +1,601 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Masked attention-score unit specification
+.. ----------------------------------------------------------------------------
+
+===========================================
+Masked Attention-Score Unit (attention_score)
+===========================================
+
+1 Overview
+==========
+
+The masked attention-score unit computes one row of attention probabilities
+from a query row, the keys of the current head and a sparse pattern. A query
+row of 64 FP8 E4M3 elements is held while the pattern walker issues the row's
+column indices, one a cycle, alternately to two dot-product lanes. Each lane
+reads the 512-bit key of its index from its own key store and finishes one key
+every two cycles. The scale stage merges the lanes and turns each dot product
+into a base-2 fixed-point score. The normalizer keeps the row's running maximum
+and the sum of 2^(score - max), and writes each score into the score buffer of
+the row's parity. At the row end the normalize pass reads the scores back and
+sends BF16 probabilities east, with the row's maximum and sum, while the next
+row is scored.
+
+The keys of one head are loaded once over the operand stream and serve every
+query row of that head. The broadcast bus passes through the block in a
+register stage of its own.
+
+The sustained rate is one score per clock cycle. The block is built with two
+lanes (``LANES`` = 2). The row format, the query-stationary order and the
+table-interpolated exponential follow "HOPE: An Efficient Accelerator with
+Head-wise Overlap Processing for Sparse Attention in Vision Transformer",
+Section III.
+
+The main figures are listed below.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Process                        ASAP7 (predictive 7 nm), flat block
+Core clock ``clk``             850 MHz (1.176 ns)
+Register clock ``axi_clk``     425 MHz, ``clk`` gated by ``axi_phase``
+Throughput                     one score per cycle (two lanes, one key per
+                               lane every two cycles)
+Query and key                  64 elements, FP8 E4M3
+Key capacity                   256 tokens per head
+Row length                     1 to 256 indices
+Score                          16-bit two's complement, 8 fraction bits
+Probability                    BF16, four per output beat
+Macros                         four fakeram7_256x256, two fakeram7_256x32
+=============================  ==============================================
+
+2 Arithmetic
+============
+
+Every step below is bit-exact. The reference model in ``model/`` implements
+this section and nothing else, and the RTL must match it in every bit.
+
+2.1 Operands
+------------
+
+An E4M3 element ``x[7:0]`` has sign ``x[7]``, exponent field ``E = x[6:3]``
+and mantissa ``m = x[2:0]``. The codes ``0x7F`` and ``0xFF`` are NaN. There is
+no infinity, and every other code is a number. The element is decoded to a
+4-bit significand and a 4-bit exponent.
+
+====================  ===================  ================
+Exponent field        Significand ``sig``  Exponent ``ee``
+====================  ===================  ================
+``E`` = 0             ``m``                1
+``E`` = 1 to 15       ``8 + m``            ``E``
+====================  ===================  ================
+
+The value is ``(-1)^x[7] * sig * 2^(ee - 10)``, so subnormals need no special
+case.
+
+2.2 Products and alignment
+--------------------------
+
+Product ``i`` (0 to 63) of query ``q`` and key ``k`` is formed as below.
+
+- ``ps[i] = sig(q[i]) * sig(k[i])``, 8 bits, at most 225.
+- ``pe[i] = ee(q[i]) + ee(k[i])``, 2 to 30.
+- ``neg[i] = q[i][7] xor k[i][7]``.
+
+The value of the product is ``ps[i] * 2^(pe[i] - 20)``. The largest product
+exponent ``emax`` is the maximum of ``pe[i]`` over all 64 products. It is taken
+from the exponent fields alone, so a product with a zero significand still
+takes part.
+
+Each product is aligned in a 24-bit window whose top 8 bits hold a product of
+exponent ``emax``. Bits shifted below the window are truncated.
+
+- ``a[i] = (ps[i] * 2^16) >> (emax - pe[i])``, 24 bits unsigned, zero when the
+  shift is 24 or more.
+- ``v[i] = neg[i] ? -a[i] : a[i]``.
+
+2.3 Exact sum and FP32 rounding
+-------------------------------
+
+The 64 aligned products are summed exactly, ``S = sum(v[i])``. The magnitude
+of ``S`` is below 2^30, so ``S`` fits 31-bit two's complement. The value of
+the dot product is ``S * 2^(emax - 36)``.
+
+``S`` is rounded to FP32, nearest even.
+
+- ``S`` = 0 gives ``0x00000000``.
+- Otherwise ``M = |S|`` and ``h`` is the position of its leading one (0 to
+  29). For ``h`` up to 23 the significand is ``M << (23 - h)``, exact. For
+  larger ``h`` it is ``M >> (h - 23)``, rounded to nearest with ties to even
+  on the dropped bits. A carry out of the rounding gives ``2^23`` and adds one
+  to ``h``.
+- The FP32 word is the sign of ``S``, the exponent field ``h + emax + 91``
+  and the 23 fraction bits of the significand.
+
+The exponent field lies between 93 and 151, so the lane never produces a
+subnormal, an infinity or a NaN.
+
+2.4 NaN operands
+----------------
+
+If any of the 64 query or key elements of a key's products is NaN, the score of
+that key is forced to ``0x8000`` (-128.0) and the status flag ``nan`` is set.
+
+2.5 Scale and score
+-------------------
+
+The scale is a BF16 factor per head (register ``SCALE``) that folds in
+log2(e)/8 and the dequantization of query and key. Its reset value ``0x3E39``
+is log2(e)/8 rounded to BF16.
+
+The FP32 sum ``f`` and the BF16 scale ``b`` are multiplied exactly.
+
+- An operand whose exponent field is 0 is zero, and the score is then 0.
+  Exponent field 255 has no special meaning and is taken as a number.
+- ``Mf = 2^23 + fraction(f)`` and ``Mb = 2^7 + fraction(b)``, so
+  ``M = Mf * Mb`` has 32 bits.
+- The exact product is ``M * 2^(ef + eb - 284)``, with ``ef`` and ``eb`` the
+  exponent fields. Its sign is the exclusive OR of the two signs.
+
+The product is converted to fixed point with 8 fraction bits. With
+``sh = 276 - ef - eb``, the magnitude is ``q = M >> sh`` rounded to nearest
+with ties to even on the dropped bits, or ``M << -sh`` when ``sh`` is
+negative. A positive result above 32767 saturates to ``0x7FFF`` and a negative
+result whose magnitude exceeds 32768 saturates to ``0x8000``. Either sets the
+status flag ``saturated``. A negative zero is 0.
+
+The score of an index at or above the length of the head (register ``LENGTH``,
+section 4.3) is forced to ``0x8000`` and sets the status flag
+``index_range``. A forced score is not a saturation.
+
+2.6 Exponent table
+------------------
+
+``E(d)`` is 2^(d/256) for an 8-bit fraction ``d`` in Q1.15, from a 64-entry
+table with linear interpolation. The index is ``i = d[7:2]`` and the weight
+``f = d[1:0]``.
+
+``E(d) = T[i] + (((T[i+1] - T[i]) * f) >> 2)``, where
+``T[i] = floor(2^15 * 2^(i/64) + 0.5)`` for ``i`` = 0 to 63 and ``T[64]``
+= 65536. The result lies between 32768 and 65447. The entries are listed
+below, eight to a line, from ``T[0]``.
+
+::
+
+   32768 33125 33486 33850 34219 34591 34968 35349
+   35734 36123 36516 36914 37316 37722 38133 38548
+   38968 39392 39821 40255 40693 41136 41584 42037
+   42495 42958 43425 43898 44376 44859 45348 45842
+   46341 46846 47356 47871 48393 48920 49452 49991
+   50535 51085 51642 52204 52773 53347 53928 54515
+   55109 55709 56316 56929 57549 58176 58809 59449
+   60097 60751 61413 62081 62757 63441 64132 64830
+
+2.7 Running maximum and sum
+---------------------------
+
+A score ``s`` has integer part ``k = s >>> 8`` (-128 to 127) and fraction
+``d = s[7:0]``. Per row the normalizer keeps an integer maximum ``m`` and a
+24-bit unsigned sum ``Z`` with 9 integer and 15 fraction bits. For the scores
+of a row in issue order:
+
+- The first score sets ``m = k`` and ``Z = E(d)``.
+- A later score with ``k > m`` sets ``Z = (Z >> (k - m)) + E(d)`` and
+  ``m = k``.
+- A later score with ``k <= m`` sets ``Z = Z + (E(d) >> (m - k))``.
+
+A shift of the width of its operand or more gives 0. Every term is below 2, so
+``Z`` stays below 512 for 256 scores and never overflows. ``Z`` is at least
+32768 (1.0), because the score that set the final maximum added ``E(d)``
+unshifted. The row statistics are ``max = m * 256`` (16 bits, score format)
+and ``sum = Z``.
+
+2.8 Reciprocal of the sum
+-------------------------
+
+The reciprocal is formed from a seed table and one Newton step.
+
+1. ``L`` is the position of the leading one of ``Z`` (15 to 23), and
+   ``X = (Z << (23 - L)) >> 8``, 16 bits between 32768 and 65535.
+2. The seed is ``Y0 = R[X[14:9]]`` with
+   ``R[j] = floor(2^23 / (129 + 2j) + 0.5)``.
+3. ``P = X * Y0`` (32 bits), ``D = (2^32 - P) >> 15`` (17 bits) and
+   ``Y1 = (Y0 * D) >> 16`` (17 bits).
+
+The seed entries are listed below, eight to a line, from ``R[0]``.
+
+::
+
+   65028 64035 63072 62138 61231 60350 59494 58662
+   57852 57065 56299 55554 54828 54120 53431 52759
+   52103 51464 50840 50231 49637 49056 48489 47935
+   47393 46864 46346 45839 45344 44859 44384 43919
+   43464 43019 42582 42154 41734 41323 40920 40525
+   40137 39756 39383 39017 38657 38304 37958 37617
+   37283 36954 36631 36314 36003 35696 35395 35099
+   34808 34521 34239 33962 33689 33421 33157 32897
+
+2.9 Probabilities
+-----------------
+
+For each score of the row the normalize pass computes
+``t = E(d) >> (m - k)`` (0 when the shift is 16 or more) and the integer
+``P2 = t * Y1``. The probability is ``P2 * 2^(-16 - L)``, rounded to BF16,
+nearest even.
+
+- ``P2`` = 0 gives ``0x0000``.
+- Otherwise ``g`` is the position of the leading one of ``P2``. The 8-bit
+  significand is ``P2 >> (g - 7)``, rounded to nearest with ties to even on
+  the dropped bits, or ``P2 << (7 - g)`` when ``g`` is below 7. A carry out
+  gives 128 and adds one to ``g``.
+- The BF16 word is sign 0, the exponent field ``g + 111 - L`` and the 7
+  fraction bits of the significand.
+
+3 Operation
+===========
+
+3.1 Heads, queries and rows
+---------------------------
+
+The operand stream carries heads. A head is its key rows, then its query rows.
+A key row is two beats (elements 0 to 31, then 32 to 63), each written to one
+half of the key store of both lanes at the token address that the beat
+carries. The first key beat of a head is marked ``op_head``. When it is
+accepted, the values of ``SCALE`` and ``LENGTH`` are copied into the active
+scale and length of the core, and every row of the head uses the active
+values. Software can therefore write the next head's values at any time during
+the previous head.
+
+A key beat is accepted only when every query already received has had all of
+its indices issued and no index is still in the lanes or the scale stage. A
+key write therefore never meets a key read of the old head, and the active
+scale never changes under a score of the old head. A new head costs the key
+load (two beats a token) plus the drain of the previous head's last row.
+
+A query row is two beats (elements 0 to 31, then 32 to 63). Rows are numbered
+from 0 after a core reset. Row ``r`` uses query register ``r mod 2`` of both
+lanes and score bank ``r mod 2``. A query beat of row ``r`` is accepted only
+when query register ``r mod 2`` holds no row in flight, so the next query is
+loaded while the current row is scored and a row change costs no cycle. The
+``k``-th query row received pairs with the ``k``-th row of the pattern stream.
+
+3.2 Pattern beats
+-----------------
+
+A pattern beat holds up to seven 8-bit indices in slots 0 to 6, a count and a
+row-end flag. The row-end flag marks the beat's last valid index as the last
+index of its row, so a beat holds at most one row end. Indices are key token
+addresses and may come in any order or repeat.
+
+===============  ============================================================
+Bits             Content
+===============  ============================================================
+``[8s+7:8s]``    index of slot ``s`` (``s`` = 0 to 6)
+``[58:56]``      count of valid indices, 1 to 7, slots 0 to count - 1
+``[59]``         row end
+``[63:60]``      reserved, ignored
+===============  ============================================================
+
+A beat with count 0 is discarded whole, its row-end flag included, and sets
+the status flag ``pattern_error``. A row holds at most 256 indices. The 256th
+index of a row is issued as its last, the indices that follow up to the
+pattern's row end are discarded, and ``pattern_error`` is set.
+
+3.3 Issue
+---------
+
+The pattern walker issues at most one index a cycle, alternately to lane 0 and
+lane 1 from the first index after a core reset, across row boundaries and
+bubbles alike. Both lanes have the same latency, so scores leave the lanes in
+issue order. An index is issued only when:
+
+- its row's query is complete in both lanes,
+- for the first index of row ``r``, the normalize pass has read the last word
+  of row ``r - 2`` from score bank ``r mod 2``,
+- for every index, the scoring pipeline behind the walker is free, which it
+  always is, because nothing behind the walker stalls.
+
+The scoring pipeline from the walker to the score buffer never stalls. Output
+back-pressure stops only the normalize pass and the output FIFO, and reaches
+the walker only through the score-bank occupancy.
+
+3.4 Pattern acceptance and the latency bound
+--------------------------------------------
+
+The first probability of a row leaves the block (``prob_valid`` high) within
+32 cycles of the handshake of the pattern beat that holds the row's end, when
+``prob_ready`` is held high. The count starts at that handshake because the
+P·V unit sees nothing earlier.
+
+The walker accepts a pattern beat only when at most two indices will be left in
+hand, so the row-end index issues at most 10 cycles after its handshake. The
+pass drains two scores a cycle, twice the scoring rate, so it keeps ahead of
+the scoring whenever a row is at least half as long as the row before it. A
+shorter row would wait for the previous row's pass, so the walker holds off a
+beat that holds a row end until the passes of the earlier rows will end in
+time for the bound. The hold is decided from the waiting beat's row-end flag
+and count while ``pat_valid`` is high, so it costs a bubble only when a beat
+must be accepted in the cycle after another handshake and a hold is possible.
+
+The cost of the rules is listed below.
+
+================================================  ===========================
+Case                                              Cost
+================================================  ===========================
+Rows of two indices or more, each at least half   none
+as long as the row before, beats full except the
+last of each row
+Row of one index                                  one cycle (its query takes
+                                                  two operand beats)
+Row shorter than half the previous row            its end beat waits for the
+                                                  previous pass
+Row ``r`` starts before pass ``r - 2`` has read   the first index waits for
+its last word (short rows, or back-pressure)      the pass
+New head                                          drain of the last row, then
+                                                  two operand beats a token
+================================================  ===========================
+
+3.5 Score buffer and normalize pass
+-----------------------------------
+
+The normalizer writes two scores to a 32-bit word of the row's bank, position
+``p`` at word ``p / 2``, bits ``[15:0]`` for even ``p`` and ``[31:16]`` for
+odd ``p``. A row ending at an even position writes 0 in the upper half of its
+last word. A row uses at most 128 words, so the upper half of each macro is
+unused.
+
+When a row's sum is final the reciprocal is formed, and the pass reads the row
+back, one word a cycle, computes two probabilities a cycle and packs them into
+output beats. Passes run in row order. A bank is released to the walker when
+the pass has read its last word.
+
+3.6 Output
+----------
+
+An output beat holds the probabilities of positions ``4b`` to ``4b + 3`` of a
+row, position ``4b`` in ``prob_data[15:0]``. ``prob_keep[i]`` is set for each
+valid position, and the unused positions of a row's last beat carry 0.
+``prob_last`` marks the row's last beat. ``prob_stats`` carries the row's
+statistics on every beat of the row, the maximum in bits ``[15:0]`` and the
+sum in bits ``[39:16]``.
+
+3.7 Broadcast stage
+-------------------
+
+``bcast_out_data`` and ``bcast_out_valid`` in cycle ``t + 1`` equal
+``bcast_in_data`` and ``bcast_in_valid`` in cycle ``t``, except that the data
+register loads only in cycles where ``bcast_in_valid`` is high and holds its
+value otherwise. The valid register is clocked every cycle and is cleared by
+the core reset. The stage shares only the clock and the core reset with the
+rest of the block.
+
+4 Registers
+===========
+
+4.1 Map
+-------
+
+The registers are 32 bits wide on the AXI4-Lite interface and are listed
+below. An access to any other address, or to an address that is not a multiple
+of four, completes with response SLVERR, reads 0 and writes nothing.
+
+=========  ==========  ======  =============  =================================
+Offset     Name        Access  Reset          Content
+=========  ==========  ======  =============  =================================
+``0x00``   ``SCALE``   RW      ``0x00003E39``  ``[15:0]`` BF16 scale of the next
+                                              head, ``[31:16]`` read as 0
+``0x04``   ``LENGTH``  RW      ``0x00000100``  ``[8:0]`` number of key tokens of
+                                              the next head, ``[31:9]`` read
+                                              as 0
+``0x08``   ``STATUS``  RW1C    ``0x00000000``  sticky flags, write 1 to clear
+=========  ==========  ======  =============  =================================
+
+Writes honor ``s_axi_wstrb`` per byte. ``SCALE`` and ``LENGTH`` are copied
+into the core when a head starts (section 3.1), so a write never changes a row
+of the head in progress.
+
+4.2 Status flags
+----------------
+
+The flags of ``STATUS`` are listed below. A flag is set by the core and
+cleared by a write of 1 to its bit. A flag raised in the same cycle as its
+clear stays set.
+
+=====  =================  =================================================
+Bit    Name               Set when
+=====  =================  =================================================
+0      ``index_range``    an index at or above the active length is scored
+1      ``nan``            a NaN element enters a key's products
+2      ``saturated``      a score saturates
+3      ``pattern_error``  a pattern beat has count 0, or a row exceeds 256
+                          indices
+=====  =================  =================================================
+
+4.3 Length
+----------
+
+The active length bounds the indices of the head's rows. An index ``j`` with
+``j >= LENGTH`` is scored as ``0x8000`` and sets ``index_range``. ``LENGTH``
+values of 0 and above 256 are stored as written, so 0 makes every index out of
+range and values above 256 make none out of range.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+===========  =====================================  =========  ============
+Clock        Source                                 Period     Uncertainty
+                                                               setup, hold
+===========  =====================================  =========  ============
+``clk``      port ``clk``                           1.176 ns   35 ps, 10 ps
+``axi_clk``  clock gate in ``clock_unit``, enabled  2.352 ns   70 ps, 10 ps
+             by ``axi_phase``
+``clk``      port ``clk`` in mode ``shift``         10 ns      35 ps, 10 ps
+===========  =====================================  =========  ============
+
+The tile's clock unit drives ``axi_phase`` high in the core cycle that ends
+with an ``axi_clk`` rising edge, and low in the other. The gate passes that
+edge, so ``axi_clk`` is edge-aligned with ``clk``, shares its tree above the
+gate, and is defined as a generated clock with edges 1, 2 and 5 of ``clk``.
+Transfers between ``clk`` and ``axi_clk`` are single-cycle synchronous paths
+and need no synchronizer. ``axi_phase`` must toggle in every mode except
+shift, where the gate's test enable passes every edge of ``clk``.
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``axi_rst_n`` for the register interface. Each is synchronized on both edges
+by two flops on its own clock, so a domain enters and leaves reset on a clock
+edge. Every unit registers the synchronized reset once before use. Control
+registers take a synchronous reset, because the kit's scan flops have no
+asynchronous reset, and the reset is ORed into every clock-gate enable so
+that it reaches gated flops. Datapath registers have no reset. ``test_mode``
+bypasses both synchronizers.
+
+Ready and valid outputs are registers cleared by the same registered reset as
+the logic behind them. A port therefore never accepts a transfer while the
+logic behind it is in reset, and no output changes between clock edges.
+Transfers completed before the outputs fall are accepted and then dropped with
+the rest of the domain's state.
+
+The timing seen at the ports is listed below, counted in rising edges of the
+domain's clock after the edge at which the reset input is first sampled.
+
+================================================  =========================
+Event                                             Edge
+================================================  =========================
+Ready and valid outputs of the domain low         at most 4
+Ready outputs high again after release            at most 4 after the edge
+                                                  at which the input is
+                                                  first sampled high
+================================================  =========================
+
+``axi_phase`` must keep toggling while ``axi_rst_n`` is low, or the register
+interface cannot leave reset.
+
+5.3 A reset of one domain alone
+-------------------------------
+
+A core reset alone drops every row in flight, every query, every pattern beat
+and every probability not yet sent, and clears ``bcast_out_valid``. The key
+stores keep their contents, but the row format has no start mark, so after a
+core reset the unit expects a new head (key rows first) on the operand stream
+and the first index of a new row on the pattern stream. The neighbors follow
+this contract: the QKV engine restarts with a head, the fetcher restarts with a
+row, and the P·V unit drops an open row. ``SCALE``, ``LENGTH``, ``STATUS``
+and the active scale and length keep their values.
+
+A register-interface reset alone returns ``SCALE``, ``LENGTH`` and ``STATUS``
+to their reset values and drops an AXI transfer in progress. Rows in flight
+keep the active scale and length of their head.
+
+5.4 Modes
+---------
+
+The modes are listed below.
+
+=========  ===========  ==============  ========================================
+Mode       ``scan_en``  ``test_mode``   Use
+=========  ===========  ==============  ========================================
+``func``   0            0               functional operation at 850 MHz
+``shift``  1            1               scan shift at 100 MHz, 16 chains
+=========  ===========  ==============  ========================================
+
+Full scan uses 16 chains of equal length within one flop, stitched by
+placement, with a lockup latch wherever a chain passes between ``clk`` and
+``axi_clk`` registers. No chain ends on a synchronizer's first stage.
+
+6 Pipeline
+==========
+
+The pipeline and the cycle of each step are listed in the table below, from
+the handshake of a row-end pattern beat to the first probability at the port.
+The figures are those of the RTL.
+
+.. include:: latency_table.rst
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is a rectangle twice as wide as tall at 53% starting utilization.
+The plan estimate was 7,000 um2 of cells and 11,874 um2 of macros
+(4 x 33.25 x 84.0 plus 2 x 8.36 x 42.0), which gives a core of about
+267 x 133 um. The first synthesis replaces the cell figure, and the outline
+used by the flow is derived from it in ``flow/``.
+
+7.2 Regions
+-----------
+
+The regions run from west to east in the order of the data flow, as listed
+below for the planned 267 um width.
+
+================  ===========  ===============================================
+Region            x (um)       Contents
+================  ===========  ===============================================
+West strip        0 to 16      operand and pattern input registers, walker
+Lane 0            16 to 112.5  key macros flush with the north edge, half 0
+                               mirrored with pins east and half 1 with pins
+                               west, a 30 um channel between them for read
+                               capture, key write data and addresses; query
+                               registers and lane arithmetic below the macros
+Broadcast channel 112.5 to     broadcast register bank and clock trunk
+                  128.5
+Lane 1            128.5 to     as lane 0
+                  225
+East region       225 to 267   scale stage, normalizer, score macros flush
+                               north with pins toward the logic, normalize
+                               pass, output stage, register interface
+================  ===========  ===============================================
+
+The key macros are 84 um tall and leave a 49 um band along the south edge
+across the whole width. Operand and pattern pins sit on the west edge in the
+south band on M4. The broadcast pins sit on M6 on the west and east edges at
+equal heights in the macro band, so each bit runs straight across above the
+macros. Key read data crosses the south end of the lane channels on M3, M5 and
+M7, and the query registers sit beside the multipliers, so about 800 nets
+cross there rather than 1,700. ``clk`` enters at the middle of the north edge
+above the broadcast channel, and the register and test pins sit on the north
+edge above the east region. Signals use M2 to M7, and M8 and M9 carry only
+power.
+
+7.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9
+straps, with the supply pins on M9. M5 straps over each macro tie to its M4
+supply pins. The static drop must stay within 2% per rail at full load, with
+6 mW for each 256x256 macro and 1.5 mW for each 256x32 macro.
+
+8 Power
+=======
+
+Standard-cell power at idle must stay within 15% of full load and at half load
+within 60%, with the broadcast bus at 50% valid in all three workloads. Clocks
+are gated in two levels, a unit gate for each lane, the normalizer, the pass,
+the query registers and the broadcast data, and stage gates below them
+enabled by registered valids. Port data registers are gated by their port's
+valid, and the register interface by its access handshake. At least 90% of
+flops sit behind a gate. Macros see ``ce_in`` low when unused, no counter runs
+freely, and datapath registers hold their values when their stage is empty.
+SLVT cells stay within 32% of all cells.
+
+9 Verification
+==============
+
+The reference model ``model/attention_model.py`` implements section 2 and
+writes each case in ``tests/cases/`` with its expected outputs. The
+self-checking testbench ``tb/attention_score_tb.sv`` runs the cases listed in
+``doc/interface.rst`` section 7. The workload ``test=full_load`` prints
+``FIGURE scores_per_kcycle``, the indices of the scoring phase per 1,000
+cycles, measured at the pattern port: the indices of all beats of the scoring
+phase except the last, over the cycles from the handshake of its first beat
+to that of its last beat. It also prints the whole-run figure, probabilities
+per 1,000 cycles from reset to the last probability, beside it.

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# attention_score.toml  Sign-off configuration of attention_score
+# ----------------------------------------------------------------------------
+
+include = "signoff/attention_score.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/attention_score/results/asap7/attention_score/base/1_2_yosys.v"
+odb   = "build/attention_score/results/asap7/attention_score/base/6_final.odb"
+gds   = "build/attention_score/results/asap7/attention_score/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets of the two domains, synchronized on both edges"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=full_load"
+mode     = "func"
