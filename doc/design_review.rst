@@ -116,7 +116,7 @@ or run that covers it.
      - The fetcher pauses in a row of 40 indices after 21, the lanes drain,
        and the next head's keys overwrite tokens that the row still needs.
      - serious
-     - A key beat is accepted only when every query already received has
+     - A key beat is written only when every query already received has
        had all its indices issued and the lanes and scale stage are empty
        (specification 3.1).
      - ``test=heads`` (pattern stream paused 30 cycles in a row while the
@@ -126,8 +126,8 @@ or run that covers it.
        head boundary scores the last rows of one head with the next head's
        scale.
      - serious
-     - ``SCALE`` and ``LENGTH`` are next-head values, copied into the active
-       registers when a head's first key beat is accepted.
+     - ``SCALE`` and ``LENGTH`` are next-head values. The values held when a
+       head's first key beat is accepted become the active ones.
      - ``test=heads`` and ``test=value_edges`` (register writes during the
        previous head)
    * - R-3

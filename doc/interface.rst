@@ -163,8 +163,9 @@ resource, with their outcome.
 Case                                        Outcome
 ==========================================  ===================================
 Key write against key read of the same      cannot happen: a key beat waits
-lane                                        until every received row has been
-                                            issued and the lanes are empty
+lane                                        in the input buffer until every
+                                            received row has been issued and
+                                            the lanes are empty
 New head against rows in flight             the first key beat of the new head
                                             waits as above; the rows in flight
                                             finish with the old keys, scale and
@@ -172,8 +173,8 @@ New head against rows in flight             the first key beat of the new head
 Register write against rows in flight       no effect on them: ``SCALE`` and
                                             ``LENGTH`` are copied at the next
                                             head's first key beat
-Register write in the cycle of a head's     the head takes the value held
-first key beat                              before the write
+Register write in the cycle in which a      the head takes the value held
+head's first key beat is accepted           before the write
 Read and write of one register accepted in  the read returns the value before
 the same cycle                              the write
 ``STATUS`` clear in the cycle in which the  the flag stays set
@@ -183,8 +184,11 @@ Back-pressure against score-bank reuse      row ``r`` does not start until the
                                             last word, so a stopped pass never
                                             has its words overwritten
 Score write and pass read                   always different banks
-Query beat for a register still in use      ``op_ready`` stays low until the
-                                            register holds no row in flight
+Query beat for a register still in use      the beat waits in the two-beat
+                                            input buffer until the register
+                                            holds no row in flight, and
+                                            ``op_ready`` falls while the buffer
+                                            is full
 Core reset against open transfers           transfers completed before the
                                             ready and valid outputs fall are
                                             dropped with the rows in flight;

@@ -157,7 +157,7 @@ table with linear interpolation. The index is ``i = d[7:2]`` and the weight
 
 ``E(d) = T[i] + (((T[i+1] - T[i]) * f) >> 2)``, where
 ``T[i] = floor(2^15 * 2^(i/64) + 0.5)`` for ``i`` = 0 to 63 and ``T[64]``
-= 65536. The result lies between 32768 and 65447. The entries are listed
+= 65536. The result lies between 32768 and 65359. The entries are listed
 below, eight to a line, from ``T[0]``.
 
 ::
@@ -240,21 +240,23 @@ nearest even.
 The operand stream carries heads. A head is its key rows, then its query rows.
 A key row is two beats (elements 0 to 31, then 32 to 63), each written to one
 half of the key store of both lanes at the token address that the beat
-carries. The first key beat of a head is marked ``op_head``. When it is
-accepted, the values of ``SCALE`` and ``LENGTH`` are copied into the active
-scale and length of the core, and every row of the head uses the active
-values. Software can therefore write the next head's values at any time during
+carries. The first key beat of a head is marked ``op_head``. The values of
+``SCALE`` and ``LENGTH`` in the cycle in which that beat is accepted at the
+port travel with it and become the active scale and length of the core when
+it is written, and every row of the head uses the active values. Software can therefore write the next head's values at any time during
 the previous head.
 
-A key beat is accepted only when every query already received has had all of
-its indices issued and no index is still in the lanes or the scale stage. A
+The operand port has an input buffer of two beats, and beats are taken from
+it in order. A key beat is written only when every query already received has
+had all of its indices issued and no index is still in the lanes or the scale
+stage. A
 key write therefore never meets a key read of the old head, and the active
 scale never changes under a score of the old head. A new head costs the key
 load (two beats a token) plus the drain of the previous head's last row.
 
 A query row is two beats (elements 0 to 31, then 32 to 63). Rows are numbered
 from 0 after a core reset. Row ``r`` uses query register ``r mod 2`` of both
-lanes and score bank ``r mod 2``. A query beat of row ``r`` is accepted only
+lanes and score bank ``r mod 2``. A query beat of row ``r`` is written only
 when query register ``r mod 2`` holds no row in flight, so the next query is
 loaded while the current row is scored and a row change costs no cycle. The
 ``k``-th query row received pairs with the ``k``-th row of the pattern stream.
