@@ -243,6 +243,36 @@ def case_events(case):
     return events
 
 
+# Probabilities that round up on their sticky bits alone
+def sticky_round_ups(scores):
+    maximum, total = model.row_statistics(scores)
+    factor, _ = model.reciprocal(total)
+    count = 0
+    for score in scores:
+        integer, fraction = model.split_score(score)
+        if maximum - integer >= 16:
+            continue
+        product = (model.exp_fraction(fraction) >> (maximum - integer)) * factor
+        guard = model.leading_one(product) - 8
+        if product >> guard & 3 == 1 and product & ((1 << guard) - 1):
+            count += 1
+    return factor, count
+
+
+# Shortest prefix of at least eight indices whose reciprocal Y1 ends in
+# exactly six zero bits, with two probabilities that round up on sticky bits
+def six_zero_prefix(query, keys, scale, indices):
+    scores = []
+    for index in indices:
+        scores.append(model.scale_score(model.dot_product(query, keys[index]), scale)[0])
+        if len(scores) < 8:
+            continue
+        factor, round_ups = sticky_round_ups(scores)
+        if factor & 0x7F == 0x40 and round_ups >= 2:
+            return indices[:len(scores)]
+    return None
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -359,6 +389,34 @@ def value_edges():
     case.add_row([0xFE] * 64, [1], "random")
     case.add_row(edge_elements(generator), random_indices(generator, 200, 130), "random")
     case.add_row(gaussian(generator, 60), generator.sample(range(200), 64), "random")
+
+    # Scale 1.0, lane edges and a reciprocal with six trailing zeros
+    cancel_query = crafted({0: 0x70, 1: 0x70, 54: 0x78, 55: 0x78})
+    cancel_key = crafted({0: 0x70, 1: 0xF0, 54: 0xE0, 55: 0x60})
+    for position in range(10, 18):
+        cancel_query[position] = cancel_key[position] = 0x31
+    negative_query = crafted({position: 0x38 for position in range(24)})
+    negative_key = crafted({position: 0xB8 for position in range(24)})
+    assert model.align_products(cancel_query, cancel_key) == (648, 28)
+    assert model.align_products(negative_query, negative_key) == (-3 << 25, 14)
+
+    keys = random_keys(generator, 64, 1.0)
+    keys[0] = cancel_key
+    keys[1] = negative_key
+    case.add_head(0x3F80, 64, keys, shuffle=True)
+
+    # Each token is issued twice in a row, so both lanes score it. In token 0
+    # the products of exponent 28 and 27 cancel, and the eight of exponent 12
+    # stay exact only with a maximum of 28, although element 55 carries the
+    # larger lower digit. Token 1 gives S = -(2^26 + 2^25).
+    case.add_row(cancel_query, [0, 0, 1, 1], "random")
+    case.add_row(negative_query, [1, 1, 0, 0], "random")
+
+    prefix = None
+    while prefix is None:
+        query = gaussian(generator, 1.0)
+        prefix = six_zero_prefix(query, keys, 0x3F80, random_indices(generator, 64, 48))
+    case.add_row(query, prefix, "random")
     return case
 
 
@@ -462,6 +520,8 @@ def check_value_edges(case, unit):
     codes = {(word >> (8 * position)) & 0xFF for word in case.operands for position in range(32)}
     assert {0x00, 0x80, 0x01, 0x87, 0x7E, 0xFE} <= codes
     assert unit.status == model.FLAG_SATURATED
+    reciprocals = [sticky_round_ups(row.scores) for row in unit.rows]
+    assert any(factor & 0x7F == 0x40 and count >= 2 for factor, count in reciprocals)
     return "events: " + " ".join(sorted(events))
 
 

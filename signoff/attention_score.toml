@@ -44,6 +44,16 @@ modes  = ["func"]
 reason = "asynchronous resets of the two domains, synchronized on both edges"
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are inserted after synthesis"
+
+# ============================================================================
 # Power
 # ============================================================================
 
