@@ -12,6 +12,30 @@ odb   = "build/attention_score/results/asap7/attention_score/base/6_final.odb"
 gds   = "build/attention_score/results/asap7/attention_score/base/6_final.gds"
 
 # ============================================================================
+# Port budgets beyond the specification's interfaces
+# ============================================================================
+
+# axi_phase comes from the tile's clock unit beside the block.
+[[timing.port]]
+name     = "axi_phase"
+modes    = ["func"]
+input_ns = [0.0, 0.470]
+
+# The scan ports only shift in mode shift. In mode func they still time the
+# chain ends, with a tenth of the period outside the block.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.118]
+output_ns = [0.0, 0.118]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
@@ -52,6 +76,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and axi_clk registers"
 
 # ============================================================================
 # Power

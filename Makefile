@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------------
+# Makefile  Implementation flow for attention_score
+# ----------------------------------------------------------------------------
+
+DESIGN    := attention_score
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD     ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. DFFHQx4 has no scan twin and must never be mapped.
+# Synthesis maps to RVT and LVT alone, and SLVT enters only where timing
+# repair swaps it in, which keeps it within its share of the cells.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
+LOGS      := $(BUILD)/logs/asap7/$(DESIGN)/base
+STAMPS    := $(BUILD)/stamps
+PLACED    := $(RESULTS)/3_3_place_gp.odb
+
+CONFIG    ?= flow/config.mk
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(abspath $(CONFIG)) \
+       WORK_HOME=$(abspath $(BUILD)) \
+       VERILOG_FILES="$(abspath $(RTL_FILES))" \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS="$(DONT_USE)"
+
+# An own script in a session with the flow's settings and libraries.
+# $(1) script, $(2) log name
+RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+SETTINGS        = $(FLOW_HOME) | $(SYNTH_DONT_USE) | $(RTL_FILES)
+COMMON_INPUTS   = flow/config.mk constraints/func.sdc
+SYNTH_INPUTS    = $(COMMON_INPUTS) $(RTL_FILES)
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth.sha \
+                   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+                   flow/floorplan_plan.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/floorplan.sha \
+                  flow/global_place.tcl flow/scan_stitch.tcl flow/check_place.tcl
+CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl \
+                  flow/post_cts.tcl
+ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha
+FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/final_report.tcl
+
+# A stage is redone when the digest of its inputs' content differs from the
+# one stored with its last good run, whatever the files' dates say.
+# $(1) stage, $(2) inputs, $(3) result, $(4) command
+define stage
+	@mkdir -p $(STAMPS)
+	@digest=$$( { echo '$(SETTINGS)'; for file in $(2); do echo "== $$file"; cat "$$file"; done; } \
+	            | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	if [ -f $(3) ] && [ "$$digest" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(3)"; \
+	else \
+	  rm -f $(STAMPS)/$(1).sha; \
+	  start=$$(date +%s); \
+	  $(4) || exit 1; \
+	  echo "$$digest" > $(STAMPS)/$(1).sha; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+.PHONY: all synth floorplan place cts route final
+
+all: place
+
+$(BUILD):
+	@mkdir -p build $(BUILD)
+
+synth: | $(BUILD)
+	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,\
+	  $(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	    do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,\
+	  $(ORFS) do-floorplan)
+
+# Global placement is the last stage that CI runs. The checks after it stop
+# the build on unconstrained endpoints, unmatched constraints, illegal macros
+# and unconnected supplies. Every pin is placed in the floorplan, so the
+# flow's two pin placement steps would only copy the database.
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(PLACED),\
+	  cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb && \
+	  $(ORFS) do-3_3_place_gp && \
+	  $(call RUN,flow/check_place.tcl,3_9_check_place))
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
+	  $(ORFS) do-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,\
+	  $(ORFS) do-finish)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check-floorplan check-floorplan-selftest early ci
+
+check-floorplan: place
+	$(call RUN,scripts/check_floorplan.tcl,3_9_check_floorplan)
+
+# Each bad case, a flow configuration or a script that alters the placed
+# database, must make the check itself report a failure.
+check-floorplan-selftest: place
+	@for case in tests/cases/floorplan_*; do \
+	  case $$case in \
+	    *.mk)  setting="CONFIG=$$case" ;; \
+	    *.tcl) setting="CHECK_FLOORPLAN_CASE=$(CURDIR)/$$case" ;; \
+	  esac; \
+	  env $$setting $(MAKE) --no-print-directory check-floorplan-only \
+	    >$(BUILD)/selftest.log 2>&1; \
+	  if ! grep -q '^check_floorplan: FAIL' $(BUILD)/selftest.log; then \
+	    tail -20 $(BUILD)/selftest.log; \
+	    echo "$$case: the check did not fail on this bad input"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BUILD)/selftest.log | head -3; \
+	  echo "$$case: failed as expected"; \
+	done
+
+.PHONY: check-floorplan-only
+check-floorplan-only:
+	$(call RUN,scripts/check_floorplan.tcl,3_9_check_floorplan_case)
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(PLACED)
+
+ci: place check-floorplan check-floorplan-selftest early
