@@ -142,6 +142,7 @@ check-floorplan-only:
 	$(call RUN,scripts/check_floorplan.tcl,3_9_check_floorplan_case)
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACED)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out build/signoff/$(DESIGN).early
 
-ci: place check-floorplan check-floorplan-selftest early
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/run_ci.sh
