@@ -137,6 +137,12 @@ check-floorplan-selftest: place
 	  echo "$$case: failed as expected"; \
 	done
 
+.PHONY: report-timing
+REPORT_STAGE ?= 3_5_place_dp
+report-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=9_timing_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE)
+
 .PHONY: check-floorplan-only
 check-floorplan-only:
 	$(call RUN,scripts/check_floorplan.tcl,3_9_check_floorplan_case)

@@ -1,0 +1,45 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+setup at the slow corner and hold at the fast corner, in ps, with 5% OCV and
+the specification's uncertainty. Area is the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - before 3ef6263
+     - global placement
+     - +51.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 41,032
+     - in r02 (33.6% SLVT)
+   * - r02
+     - 3ef6263
+     - detailed placement
+     - -2.1
+     - -2.1
+     - +2.4
+     - 1.40% (placer estimate)
+     - not run
+     - 41,032
+     - ``r02_first_placement.rst``
