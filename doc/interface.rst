@@ -17,7 +17,12 @@ the driver is BUFx2_ASAP7_75t_R and the load is 4 fF.
 1.1 Clock, reset and test (north edge)
 --------------------------------------
 
-The clock, reset and test ports are listed below.
+The clock, reset and test ports are listed below. ``axi_phase`` has an input
+budget of 470 ps against ``clk``. In mode ``shift`` every port has 4 ns
+outside the block. In mode ``func`` the scan ports keep 118 ps (a tenth of the
+period) outside the block, so that the chain ends are timed in both modes.
+The resets are asynchronous and bounded only by the synchronizers' first
+stage.
 
 ================  =====  =====  ===============================================
 Port              Dir    Width  Description

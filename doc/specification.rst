@@ -529,9 +529,13 @@ The figures are those of the RTL.
 
 The core is a rectangle twice as wide as tall at 53% starting utilization.
 The plan estimate was 7,000 um2 of cells and 11,874 um2 of macros
-(4 x 33.25 x 84.0 plus 2 x 8.36 x 42.0), which gives a core of about
-267 x 133 um. The first synthesis replaces the cell figure, and the outline
-used by the flow is derived from it in ``flow/``.
+(4 x 33.25 x 84.0 plus 2 x 8.36 x 42.0), which gave a core of about
+267 x 133 um. The first synthesis gave 9,120 um2 of cells, and the scan flops
+swapped in before the floorplan add about 750 um2. With the macros that is
+about 21,750 um2, so 53% utilization needs 41,030 um2, a core of
+286.7 x 143.1 um. The region boundaries below are given for the planned
+267 um and scale with the core width. The macros keep their size, so the
+south band grows to 59 um.
 
 7.2 Regions
 -----------
@@ -557,8 +561,8 @@ East region       225 to 267   scale stage, normalizer, score macros flush
                                pass, output stage, register interface
 ================  ===========  ===============================================
 
-The key macros are 84 um tall and leave a 49 um band along the south edge
-across the whole width. Operand and pattern pins sit on the west edge in the
+The key macros are 84 um tall and leave a band of about 59 um along the south
+edge across the whole width. Operand and pattern pins sit on the west edge in the
 south band on M4. The broadcast pins sit on M6 on the west and east edges at
 equal heights in the macro band, so each bit runs straight across above the
 macros. Key read data crosses the south end of the lane channels on M3, M5 and
