@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth.sha \
                    flow/floorplan_plan.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/floorplan.sha \
                   flow/global_place.tcl flow/scan_stitch.tcl flow/check_place.tcl
-CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl \
+CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flow/cts_nets.tcl \
                   flow/post_cts.tcl
 ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/final_report.tcl
@@ -152,3 +152,59 @@ early: place
 
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/run_ci.sh
+
+# ============================================================================
+# Power
+# ============================================================================
+
+.PHONY: power power-selftest
+
+DATABASE ?= $(PLACED)
+
+power: place
+	scripts/power_ratio.sh $(DATABASE)
+
+# Each bad input must fail on the ratio it spoils: the idle and full-load
+# activities swapped, and a half-load limit below the measured ratio.
+power-selftest: place
+	@mkdir -p build/power
+	@for item in "--swap-idle:idle" "--half-limit 10:half_load"; do \
+	  option=$${item%%:*}; run=$${item##*:}; \
+	  if scripts/power_ratio.sh $$option $(DATABASE) >build/power/selftest.log 2>&1 \
+	     || ! grep -q "^FAIL: $$run is .* above" build/power/selftest.log \
+	     || ! grep -q '^power_ratio: FAIL' build/power/selftest.log; then \
+	    tail -20 build/power/selftest.log; \
+	    echo "$$option: the check did not fail on this bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL: $$run is" build/power/selftest.log; \
+	  echo "$$option: failed as expected"; \
+	done
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+.PHONY: scan-flush scan-flush-selftest
+
+SCAN := build/scan
+
+# A database given on the command line still takes precedence.
+scan-flush scan-flush-selftest: DATABASE = $(RESULTS)/3_5_place_dp.odb
+
+# Shift simulation of the netlist of DATABASE through all 16 chains
+scan-flush:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh $(DATABASE) $(SCAN)
+
+# The netlist copy gets two SI connections of chain 9 swapped. Exactly that
+# chain must fail, so a bench that cannot run does not count as a detection.
+scan-flush-selftest:
+	@mkdir -p $(SCAN)
+	@FLOW_HOME=$(FLOW_HOME) scripts/scan_flush.sh --break 9 $(DATABASE) $(SCAN)/selftest \
+	  >$(SCAN)/selftest.log 2>&1; \
+	grep -E '^(trace: broken|chain +9 |scan_flush)' $(SCAN)/selftest.log; \
+	if ! grep -q '^scan_flush: FAIL 1 of 16 chains' $(SCAN)/selftest.log || \
+	   ! grep -qE '^chain +9 .*FAIL$$' $(SCAN)/selftest.log; then \
+	  tail -20 $(SCAN)/selftest.log; \
+	  echo "scan-flush-selftest: the broken chain was not reported"; exit 1; \
+	fi; \
+	echo "scan-flush-selftest: chain 9 failed as expected"

@@ -98,6 +98,7 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
 # Clock tree and later stages
 # ============================================================================
 
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_nets.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20

@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper -repair_tns 100
+# Setup first
+repair_timing_helper -setup -repair_tns 100
+
+# Hold repair is bounded, so that a tree with large skew still reaches
+# routing and its misses are measured there.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 8 \
+  -max_iterations 3000 -verbose
+
 detailed_placement
 check_placement -verbose
