@@ -43,3 +43,23 @@ the specification's uncertainty. Area is the core.
      - not run
      - 41,032
      - ``r02_first_placement.rst``
+   * - r03
+     - f6b2750
+     - clock tree (probes)
+     - -198.3 to -205.7
+     - not recorded
+     - -273.8 to -768.1
+     - not run
+     - not run
+     - 41,032
+     - ``r03_clock_tree_probes.rst``
+   * - r04
+     - f6b2750
+     - global route (before the clock tree)
+     - not timed
+     - not timed
+     - not timed
+     - 0 on every layer
+     - not run
+     - 41,032
+     - ``r04_global_route.rst``
