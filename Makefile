@@ -161,8 +161,10 @@ ci:
 
 DATABASE ?= $(PLACED)
 
+# Idle and half-load power against full load, from the bench runs
+# simulated on the netlist of DATABASE
 power: place
-	scripts/power_ratio.sh $(DATABASE)
+	FLOW_HOME=$(FLOW_HOME) scripts/power_ratio.sh $(DATABASE)
 
 # Each bad input must fail on the ratio it spoils: the idle and full-load
 # activities swapped, and a half-load limit below the measured ratio.
@@ -170,7 +172,8 @@ power-selftest: place
 	@mkdir -p build/power
 	@for item in "--swap-idle:idle" "--half-limit 10:half_load"; do \
 	  option=$${item%%:*}; run=$${item##*:}; \
-	  if scripts/power_ratio.sh $$option $(DATABASE) >build/power/selftest.log 2>&1 \
+	  if FLOW_HOME=$(FLOW_HOME) scripts/power_ratio.sh $$option $(DATABASE) \
+	       >build/power/selftest.log 2>&1 \
 	     || ! grep -q "^FAIL: $$run is .* above" build/power/selftest.log \
 	     || ! grep -q '^power_ratio: FAIL' build/power/selftest.log; then \
 	    tail -20 build/power/selftest.log; \

@@ -94,8 +94,9 @@ or run that covers it.
      - serious
      - Port data registers are gated by their port valid, the register
        interface by its access, and SLVT is kept off always-clocked logic.
-     - ``test=idle``, ``test=half_load``, ``test=full_load`` power on the
-       placed netlist; the power-ratio check
+     - run r05: ``test=idle``, ``test=half_load`` and ``test=full_load``
+       simulated on the placed netlist, idle 10.9% and half load 58.1% of
+       22.8 mW; the power-ratio check (``make power``)
    * - DR-8
      - Rows of 128, 64 and 128 with row 3 started early and ``prob_ready``
        low for 110 cycles: the third row overwrites unread words of the

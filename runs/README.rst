@@ -63,3 +63,13 @@ the specification's uncertainty. Area is the core.
      - not run
      - 41,032
      - ``r04_global_route.rst``
+   * - r05
+     - see record
+     - placement (power, scan)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 41,032
+     - ``r05_power_and_scan.rst``

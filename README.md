@@ -34,8 +34,8 @@ are still open.
 | Static IR drop at full load | <= 2% per rail | not measured | open |
 | SLVT share | <= 32% of cells | 0.0% before clock tree | r02 |
 | Flops behind clock gates | >= 90% | 98.7% (8,453 of 8,566) | r02 |
-| Idle power / full load | <= 15% | not measured | open |
-| Half load power / full load | <= 60% | not measured | open |
+| Idle power / full load | <= 15% | 10.9% on the placed netlist, before the clock tree | r05 |
+| Half load power / full load | <= 60% | 58.1% on the placed netlist, before the clock tree | r05 |
 | Standard cells | about 50,000 (estimate) | 72,825 with `LANES` = 2 | r02 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | passes | sign-off `coverage` |
@@ -44,11 +44,13 @@ are still open.
 
 Closed: the specification, the bit-exact reference model and its cases, the
 full RTL, the testbench (eleven runs, all passing), mutants and coverage,
-the four-state reset check, the constraints of both modes, and the flow
-through detailed placement within 59 ps of the period.
+the four-state reset check, the constraints of both modes, the flow through
+detailed placement within 59 ps of the period, global route with no overflow
+(r04), and the power ratios and scan flush on the placed netlist (r05).
 
-Open: clock tree, routing and GDS, the whole sign-off run in both modes, IR
-drop, the power ratios, the scan shift simulation and RTL freeze.
+Open: the clock tree (r03: 652 ps of skew, hold misses), routing and GDS,
+the whole sign-off run in both modes, IR drop, the power ratios and scan
+flush on the final netlist, and RTL freeze.
 
 ## Tools
 
@@ -65,6 +67,8 @@ from `signoff run signoff/attention_score.toml` counts as signed off.
 | `make place` | synthesis, floorplan and global placement |
 | `make final` | clock tree, routing and the final database and GDS |
 | `make report-timing REPORT_STAGE=3_5_place_dp` | setup and hold summary of a stage |
+| `make power` | idle, half-load and full-load power by group and the two ratios, on a database's netlist (`DATABASE=`) |
+| `make scan-flush` | shift simulation through all 16 scan chains of a database's netlist |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 
 Runs and their records are in [runs/](runs/README.rst).
