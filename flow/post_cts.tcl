@@ -13,7 +13,7 @@ repair_timing_helper -setup -repair_tns 100
 
 # Hold repair is bounded, so that a tree with large skew still reaches
 # routing and its misses are measured there.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 8 \
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 \
   -max_iterations 3000 -verbose
 
 detailed_placement
