@@ -211,3 +211,21 @@ scan-flush-selftest:
 	  echo "scan-flush-selftest: the broken chain was not reported"; exit 1; \
 	fi; \
 	echo "scan-flush-selftest: chain 9 failed as expected"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff own-checks
+
+FINAL_DB := $(RESULTS)/6_final.odb
+
+# The whole sign-off run in both modes, then the project's own checks. A
+# verdict of SIGNOFF FAIL or a failing own check fails the target.
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES); status=$$?; \
+	scripts/own_checks.sh $(FINAL_DB) || status=1; \
+	exit $$status
+
+own-checks:
+	scripts/own_checks.sh $(FINAL_DB)
