@@ -11,10 +11,10 @@ estimate_parasitics -placement
 # Setup first
 repair_timing_helper -setup -repair_tns 100
 
-# Hold repair is bounded, so that a tree with large skew still reaches
-# routing and its misses are measured there.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 \
-  -max_iterations 3000 -verbose
+# Hold is not repaired on this tree. Its skew (652 ps) leaves 9,310 hold
+# misses, and 796 buffers, the 1% that repair may add, moved the total only
+# from -217 ns to -200 ns before it stopped with RSZ-0060. The misses are
+# measured after routing instead, and hold repair waits for the clock plan.
 
 detailed_placement
 check_placement -verbose
