@@ -530,8 +530,8 @@ The figures are those of the RTL.
 The core is a rectangle twice as wide as tall at 53% starting utilization.
 The plan estimate was 7,000 um2 of cells and 11,874 um2 of macros
 (4 x 33.25 x 84.0 plus 2 x 8.36 x 42.0), which gave a core of about
-267 x 133 um. The first synthesis gave 9,120 um2 of cells, and the scan flops
-swapped in before the floorplan add about 750 um2. With the macros that is
+267 x 133 um. The first synthesis gave 9,299 um2 of cells, and the scan flops
+swapped in before the floorplan add about 574 um2. With the macros that is
 about 21,750 um2, so 53% utilization needs 41,030 um2, a core of
 286.7 x 143.1 um. The region boundaries below are given for the planned
 267 um and scale with the core width. The macros keep their size, so the

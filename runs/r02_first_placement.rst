@@ -91,6 +91,17 @@ nearer the first estimate of 50,000, but half the throughput (one score every
 two cycles, against the goal of 995 scores per 1,000 cycles). ``LANES`` stays
 at 2, with 72,825 cells.
 
+Outline
+=======
+
+Synthesis gives 9,299.2 um2 of standard cells (the synthesis report's
+20,994.7 um2 less the macros' Liberty area), and the macros take
+11,874.2 um2 by their LEF outlines, 21,173.4 um2 together. At
+53% utilization that needs a core of 39,950 um2, which a 2:1 rectangle
+gives at 282.7 x 141.3 um. The flow swaps the scan flops in before the
+floorplan, which adds about 574 um2 of cells, so its core is
+41,032 um2 (286.7 x 143.1 um).
+
 Not checked
 ===========
 
