@@ -102,9 +102,12 @@ cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
 
+# The flow's repair after global routing would repair hold on a tree whose
+# skew the repair cannot absorb (runs/r03_clock_tree_probes.rst), so routing
+# keeps the database of the clock tree step.
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(ORFS) do-route)
+	  $(ORFS) SKIP_INCREMENTAL_REPAIR=1 do-route)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,\
