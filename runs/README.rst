@@ -73,3 +73,13 @@ the specification's uncertainty. Area is the core.
      - not run
      - 41,032
      - ``r05_power_and_scan.rst``
+   * - r06
+     - see record
+     - global route after the clock tree
+     - -9.5
+     - -14.4
+     - -277.7
+     - 0 on every layer
+     - not run
+     - 41,032
+     - ``r06_first_full_pass.rst``

@@ -48,7 +48,9 @@ the four-state reset check, the constraints of both modes, the flow through
 detailed placement within 59 ps of the period, global route with no overflow
 (r04), and the power ratios and scan flush on the placed netlist (r05).
 
-Open: the clock tree (r03: 652 ps of skew, hold misses), routing and GDS,
+Open: the clock tree (r03 and r06: several hundred picoseconds of skew,
+hold misses of up to 278 ps, setup -9.5 ps on port-driven gate enables),
+detailed routing and GDS,
 the whole sign-off run in both modes, IR drop, the power ratios and scan
 flush on the final netlist, and RTL freeze.
 
