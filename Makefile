@@ -104,10 +104,12 @@ cts: place
 
 # The flow's repair after global routing would repair hold on a tree whose
 # skew the repair cannot absorb (runs/r03_clock_tree_probes.rst), so routing
-# keeps the database of the clock tree step.
+# keeps the database of the clock tree step. The kit has no antenna rules,
+# and the antenna repair after global routing ran for over 30 minutes with
+# nothing to repair (runs/r06_first_full_pass.rst), so it is skipped.
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(ORFS) SKIP_INCREMENTAL_REPAIR=1 do-route)
+	  $(ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 do-route)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,\

@@ -44,8 +44,11 @@ by up to 278 ps, on 9,310 endpoints, most of them scan paths between
 branches of the tree that differ by several hundred picoseconds.
 
 Global routing of the clock tree database left no overflow on any layer
-(total wirelength 908,978 um, 26.7% of the resources). Detailed routing did
-not finish in this session, so there is no GDS and no sign-off run yet.
+(total wirelength 908,978 um, 26.7% of the resources). The flow's antenna
+repair after it then ran for over 30 minutes, although the kit has no
+antenna rules, and the run was stopped there, so detailed routing, GDS and
+the sign-off run are still to come. The route stage now skips the antenna
+repair; that setting has not run yet.
 
 Figures
 =======
