@@ -75,11 +75,11 @@ the specification's uncertainty. Area is the core.
      - ``r05_power_and_scan.rst``
    * - r06
      - see record
-     - global route after the clock tree
+     - detailed route, iteration 1 (stopped)
      - -9.5
      - -14.4
      - -277.7
      - 0 on every layer
-     - not run
+     - 23,835 after iteration 0
      - 41,032
      - ``r06_first_full_pass.rst``

@@ -45,10 +45,21 @@ branches of the tree that differ by several hundred picoseconds.
 
 Global routing of the clock tree database left no overflow on any layer
 (total wirelength 908,978 um, 26.7% of the resources). The flow's antenna
-repair after it then ran for over 30 minutes, although the kit has no
-antenna rules, and the run was stopped there, so detailed routing, GDS and
-the sign-off run are still to come. The route stage now skips the antenna
-repair; that setting has not run yet.
+repair after it then ran for about 30 minutes, although the kit has no
+antenna rules. Detailed routing started after it and was stopped at the end
+of the session in its second iteration:
+
+::
+
+   [INFO DRT-0194] Start detail routing.
+       Completing 100% with 15685 violations.
+   [INFO DRT-0199]   Number of violations = 23835.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+A first iteration with tens of thousands of violations is usual for the
+router, so this figure says nothing yet about convergence. There is no GDS
+and no sign-off run. The route stage now skips the antenna repair, and that
+setting has not run yet.
 
 Figures
 =======
@@ -64,6 +75,7 @@ Hold WNS, fast                     +2.4 ps           -277.7 ps
 Hold TNS, fast                     0                 -219.2 ns
 Standard cells                     72,825            74,339
 Global route overflow              0 (r04)           0
+Detailed-route violations          not run           23,835 after iteration 0
 =================================  ================  ================
 
 Next
