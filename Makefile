@@ -45,8 +45,8 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth.sha \
                    flow/floorplan_plan.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/floorplan.sha \
                   flow/global_place.tcl flow/scan_stitch.tcl flow/check_place.tcl
-CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flow/cts_nets.tcl \
-                  flow/post_cts.tcl
+CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flow/pre_cts.tcl \
+                  flow/clock_balance.tcl flow/scan_reorder.tcl flow/post_cts.tcl
 ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/final_report.tcl
 
@@ -113,7 +113,7 @@ route: cts
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,\
-	  $(ORFS) do-finish)
+	  $(ORFS) do-finish do-gds)
 
 # ============================================================================
 # Checks

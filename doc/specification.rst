@@ -580,6 +580,53 @@ straps, with the supply pins on M9. M5 straps over each macro tie to its M4
 supply pins. The static drop must stay within 2% per rail at full load, with
 6 mW for each 256x256 macro and 1.5 mW for each 256x32 macro.
 
+7.4 Clock tree
+--------------
+
+The tree is built in four steps by ``flow/pre_cts.tcl``,
+``flow/clock_balance.tcl`` and ``flow/post_cts.tcl``, around the flow's tree
+builder.
+
+======  =====================================================================
+Step    Action
+======  =====================================================================
+1       The six SRAM clock pins are disconnected, and clock wires are
+        estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um.
+2       The tree builder builds one tree for each clock net, gate outputs
+        included, with BUFx24 buffers, and balances the gated branches
+        against the free one with chains of delay buffers.
+3       ``clk`` drives a BUFx16f root buffer placed at its pin, and each SRAM
+        clock pin joins the free clock net of its unit's gate.
+4       Every register group is moved to one target arrival at the slow
+        corner, then setup and hold are repaired.
+======  =====================================================================
+
+The root buffer is needed because the port's driver is a BUFx2. Driving the
+root net of the tree across half the core, it gave a 1.6 ns slew and put
+about 500 ps of slow-corner latency above the first buffer. BUFx24 is the tree
+builder's own choice at every level. It is kept because a tree of these
+buffers meets the 60 ps clock-slew limit at the typical corner with sinks
+spread over the whole lane. Clock nets are routed on M4 to M7, and the root
+nets get the flow's non-default rule of double spacing.
+
+A register group is the set of registers below one clock gate, or on one
+leaf net of the free tree. The tree builder's delay chains put the AXI gate
+and a few free registers about 600 ps after the median, so chains that feed
+only a late group are removed first, against the median. Each group that
+is then earlier than the target, the 85th percentile of all registers, gets
+a chain of BUFx4 buffers. For a gate, the chain is placed at its clock pin,
+so the gate and its registers move together and its enable keeps the budget
+that it had. Leaf nets and SRAM clock pins get their chains at the loads.
+A group within 20 ps of the target is left alone. The few groups that
+stay later than the target, and the spread inside each group, set the skew
+that timing repair sees.
+
+The SRAMs are clocked with their capture registers and not with the gates.
+On the tree builder's macro tree they were clocked 100 to 300 ps earlier than
+the registers that take their read data, which left a hold miss on every
+read-data bit of the key macros.
+
+
 8 Power
 =======
 

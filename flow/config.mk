@@ -71,6 +71,10 @@ export MACRO_ROWS_HALO_Y   = 1
 # instead of minutes; later repairs cover every endpoint.
 export TNS_END_PERCENT       = 5
 
+# Gate cloning copied clock gates, whose copies then sat outside the
+# balanced tree with their own enables.
+export SKIP_GATE_CLONING     = 1
+
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -98,7 +102,7 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
 # Clock tree and later stages
 # ============================================================================
 
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_nets.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20

@@ -1,20 +1,52 @@
 # ----------------------------------------------------------------------------
-# post_cts.tcl  Port budgets on the built tree, then timing repair
+# post_cts.tcl  Clock root, macro clocks, balancing, then timing repair
 # ----------------------------------------------------------------------------
 
+set ::balance_serial 0
+balance_port_buffer clk BUFx16f_ASAP7_75t_R
+balance_connect_macros
+
 # The port delays count from the registers' mean clock arrival, which exists
-# only now, so the constraints are read again before any repair.
+# only now, so the constraints are read again before any change.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+balance_update
+balance_summary built
+
+# Delay chains that the tree builder put in front of late groups come out
+# first, against the median. The early groups then move to the 85th
+# percentile, so that only a few late groups stay above the target.
+set target [balance_percentile $::balance_all 0.5]
+puts "clock_balance: [balance_trim $target 30] delay buffers removed"
+balance_update
+balance_summary trimmed
+
+set target [balance_percentile $::balance_all 0.85]
+puts [format "clock_balance: target %.1f ps" $target]
+foreach round {1 2} {
+  set added [balance_gates $target 22 1]
+  balance_update
+  incr added [balance_gates $target 22 2]
+  balance_update
+  incr added [balance_leaves $target 22]
+  balance_update
+  incr added [balance_macros $target 22]
+  balance_update
+  incr removed [balance_trim_macros $target 22]
+  balance_update
+  puts "clock_balance: round $round, $added buffers added"
+}
+balance_summary balanced
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+detailed_placement
 estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
-# Setup first
+# Setup first, then hold with room for the scan paths between groups
 repair_timing_helper -setup -repair_tns 100
-
-# Hold is not repaired on this tree. Its skew (652 ps) leaves 9,310 hold
-# misses, and 796 buffers, the 1% that repair may add, moved the total only
-# from -217 ns to -200 ns before it stopped with RSZ-0060. The misses are
-# measured after routing instead, and hold repair waits for the clock plan.
+repair_timing_helper -hold -max_buffer_percent 8
 
 detailed_placement
 check_placement -verbose

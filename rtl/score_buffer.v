@@ -23,7 +23,6 @@ module score_buffer (
 
   reg         reset_q;
 
-  wire        unit_clk;
   wire        capture_clk;
 
   wire [1:0]  write_select;
@@ -41,18 +40,14 @@ module score_buffer (
   end
 
   // ==========================================================================
-  // Clock gates
+  // Clock gate
   // ==========================================================================
 
-  clock_gate u_unit_gate (
-    .clk         (clk),
-    .enable      (reset_q | read | read_pending | row_open | bank_release),
-    .test_enable (test_en),
-    .gated_clk   (unit_clk)
-  );
-
+  // The capture gate hangs directly on clk. A unit gate above it needed the
+  // pass's read request, a long path from the pass state, to reach its
+  // enable ahead of a clock 360 ps earlier than its registers' clock.
   clock_gate u_capture_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (reset_q | read_pending),
     .test_enable (test_en),
     .gated_clk   (capture_clk)
@@ -92,7 +87,7 @@ module score_buffer (
   // Read capture
   // ==========================================================================
 
-  always @(posedge unit_clk) begin
+  always @(posedge clk) begin
     if (reset_q) begin
       read_pending <= 1'b0;
     end else begin
@@ -100,7 +95,7 @@ module score_buffer (
     end
   end
 
-  always @(posedge unit_clk) begin
+  always @(posedge clk) begin
     if (read) begin
       read_bank_q <= read_bank;
     end
@@ -116,7 +111,7 @@ module score_buffer (
   // Bank occupancy
   // ==========================================================================
 
-  always @(posedge unit_clk) begin
+  always @(posedge clk) begin
     if (reset_q) begin
       busy_q <= 2'b00;
     end else begin

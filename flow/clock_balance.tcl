@@ -1,0 +1,389 @@
+# ----------------------------------------------------------------------------
+# clock_balance.tcl  Clock tree latency balancing after the tree builder
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gated branch against the free one, but it
+# over-delays the AXI gate (14 delay buffers) and several chains of free
+# registers, and leaves some gate branches early. These procedures move
+# every group of registers to one target arrival at the slow corner. A
+# group is the set of registers below one clock gate, or on one leaf net of
+# the free tree. Early groups get buffers at the gate's clock pin, so the
+# gate and its registers move together and the enable budget stays the
+# same. Late groups lose delay buffers that feed only them.
+
+set ::balance_buffer     BUFx4_ASAP7_75t_R
+set ::balance_tolerance  20.0
+
+# ============================================================================
+# Clock network queries
+# ============================================================================
+
+proc balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc balance_is_buffer {inst} {
+  string match "BUF*" [[$inst getMaster] getName]
+}
+
+proc balance_is_gate {inst} {
+  string match "ICG*" [[$inst getMaster] getName]
+}
+
+proc balance_is_register {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match "SDF*" $master] || [string match "DLL*" $master]}
+}
+
+# Nearest clock gate above a clock pin, or {} for the free tree
+proc balance_gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [balance_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[balance_is_gate $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc balance_arrival {inst pin} {
+  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+# ============================================================================
+# Groups
+# ============================================================================
+
+# Each gate maps to the registers below it at any depth, and each free leaf
+# net to its registers.
+proc balance_groups {} {
+  set ::balance_gate_regs [dict create]
+  set ::balance_leaf_regs [dict create]
+  set ::balance_all {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![balance_is_register $inst]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [balance_arrival $inst CLK]
+    lappend ::balance_all $arrival
+    set gate [balance_gate_above $clock_pin]
+    if {$gate eq {}} {
+      dict lappend ::balance_leaf_regs [[$clock_pin getNet] getName] $arrival
+      continue
+    }
+    while {$gate ne {}} {
+      dict lappend ::balance_gate_regs [$gate getName] $arrival
+      set gate [balance_gate_above [$gate findITerm CLK]]
+    }
+  }
+}
+
+proc balance_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc balance_percentile {values fraction} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
+}
+
+# Depth of a gate below the port: 1 for a gate on the free tree
+proc balance_depth {gate} {
+  set depth 1
+  set above [balance_gate_above [$gate findITerm CLK]]
+  while {$above ne {}} {
+    incr depth
+    set above [balance_gate_above [$above findITerm CLK]]
+  }
+  return $depth
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+# Delay buffers that feed only this pin's net, nearest first
+proc balance_private_delays {net} {
+  set found {}
+  while {$net ne "NULL"} {
+    set driver [balance_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![balance_is_buffer $inst]} {
+      break
+    }
+    if {[string match "*delaybuf*" [$inst getName]] || [string match "clkbal_*" [$inst getName]]} {
+      lappend found $inst
+    }
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getITerms]] != 2} {
+      break
+    }
+  }
+  return $found
+}
+
+proc balance_remove_buffer {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set load [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# A chain of count buffers in front of the given loads of one net, placed
+# beside the first load
+proc balance_insert_chain {net loads count tag} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::balance_buffer]
+  set first [[lindex $loads 0] getInst]
+  lassign [$first getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::balance_serial
+    set name "clkbal_${tag}_$::balance_serial"
+    set buffer  [odb::dbInst_create $block $master $name]
+    set out_net [odb::dbNet_create $block "${name}_net"]
+    $out_net setSigType CLOCK
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$load findITerm $pin] connect $out_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set loads [list [$buffer findITerm A]]
+  }
+}
+
+proc balance_update {} {
+  estimate_parasitics -placement
+  balance_groups
+}
+
+# ============================================================================
+# Passes
+# ============================================================================
+
+# Late groups first, so that the target is not set by a delay chain
+proc balance_trim {target step} {
+  set removed 0
+  set block [ord::get_db_block]
+  dict for {name arrivals} $::balance_gate_regs {
+    set late [expr {[balance_mean $arrivals] - $target}]
+    if {$late < $::balance_tolerance} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set chain [balance_private_delays [[$gate findITerm CLK] getNet]]
+    set count [expr {min([llength $chain], int(round($late / $step)))}]
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      balance_remove_buffer $inst
+      incr removed
+    }
+  }
+  dict for {name arrivals} $::balance_leaf_regs {
+    set late [expr {[balance_mean $arrivals] - $target}]
+    if {$late < $::balance_tolerance} {
+      continue
+    }
+    set chain [balance_private_delays [$block findNet $name]]
+    set count [expr {min([llength $chain], int(round($late / $step)))}]
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      balance_remove_buffer $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Early gates at one depth get a chain at their clock pin
+proc balance_gates {target step depth} {
+  set added 0
+  set block [ord::get_db_block]
+  dict for {name arrivals} $::balance_gate_regs {
+    set gate [$block findInst $name]
+    if {[balance_depth $gate] != $depth} {
+      continue
+    }
+    set early [expr {$target - [balance_mean $arrivals]}]
+    set count [expr {int(round($early / $step))}]
+    if {$early < $::balance_tolerance || $count < 1} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    balance_insert_chain [$clock_pin getNet] [list $clock_pin] $count gate
+    incr added $count
+  }
+  return $added
+}
+
+# Early leaf nets, in gated branches and on the free tree
+proc balance_leaves {target step} {
+  set added 0
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![balance_is_register $inst]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [$net getName] [list $clock_pin [balance_arrival $inst CLK]]
+  }
+  dict for {name items} $leaves {
+    set arrivals {}
+    set pins {}
+    foreach item $items {
+      lappend pins [lindex $item 0]
+      lappend arrivals [lindex $item 1]
+    }
+    set early [expr {$target - [balance_mean $arrivals]}]
+    set count [expr {int(round($early / $step))}]
+    if {$early < $::balance_tolerance || $count < 1} {
+      continue
+    }
+    balance_insert_chain [$block findNet $name] $pins $count leaf
+    incr added $count
+  }
+  return $added
+}
+
+proc balance_summary {label} {
+  set all $::balance_all
+  puts [format "clock_balance: %-10s registers %d, slow arrival %.1f to %.1f ps, 5%% %.1f, median %.1f, 95%% %.1f" \
+          $label [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+          [balance_percentile $all 0.05] [balance_percentile $all 0.5] \
+          [balance_percentile $all 0.95]]
+}
+
+# ============================================================================
+# Root and macros
+# ============================================================================
+
+# The port drives one buffer beside its pin, so the long wire to the root of
+# the tree is driven by a strong cell rather than the port's driver.
+proc balance_port_buffer {port master_name} {
+  set block  [ord::get_db_block]
+  set net    [$block findNet $port]
+  set pin    [lindex [[$block findBTerm $port] getBPins] 0]
+  set box    [lindex [$pin getBoxes] 0]
+  set core   [$block getCoreArea]
+  set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y      [expr {min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - 2000)}]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master "${port}_root_buffer"]
+  set root   [odb::dbNet_create $block "${port}_root"]
+  $root setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $root
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $root
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The macros' clock pins are left off the tree builder's macro tree, which
+# would clock them well before their capture registers. Each is hung on the
+# free clock net of its own unit's gate, beside it in the floorplan, and
+# later delayed to the registers' target like any other group.
+proc balance_disconnect_macros {} {
+  set ::balance_macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    lappend ::balance_macros [$inst getName]
+    $clock_pin disconnect
+  }
+}
+
+proc balance_connect_macros {} {
+  set block [ord::get_db_block]
+  foreach name $::balance_macros {
+    set unit [lindex [split $name /] 0]
+    set gate ""
+    foreach inst [$block getInsts] {
+      if {[balance_is_gate $inst] && [string match "$unit/*" [$inst getName]]
+          && [balance_gate_above [$inst findITerm CLK]] eq {}} {
+        set gate $inst
+        break
+      }
+    }
+    [[$block findInst $name] findITerm clk] connect [[$gate findITerm CLK] getNet]
+    puts "clock_balance: $name on the clock net of [$gate getName]"
+  }
+}
+
+# Macros join their registers' target through a chain at the clock pin
+proc balance_macros {target step} {
+  set added 0
+  set block [ord::get_db_block]
+  foreach name $::balance_macros {
+    set macro [$block findInst $name]
+    set early [expr {$target - [balance_arrival $macro clk]}]
+    set count [expr {int(round($early / $step))}]
+    if {$early < $::balance_tolerance || $count < 1} {
+      continue
+    }
+    set clock_pin [$macro findITerm clk]
+    balance_insert_chain [$clock_pin getNet] [list $clock_pin] $count macro
+    incr added $count
+  }
+  return $added
+}
+
+# A macro that came out late loses buffers of its own chain
+proc balance_trim_macros {target step} {
+  set removed 0
+  set block [ord::get_db_block]
+  foreach name $::balance_macros {
+    set macro [$block findInst $name]
+    set late  [expr {[balance_arrival $macro clk] - $target}]
+    if {$late < $::balance_tolerance} {
+      continue
+    }
+    set chain [balance_private_delays [[$macro findITerm clk] getNet]]
+    set count [expr {min([llength $chain], int(round($late / $step)))}]
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      balance_remove_buffer $inst
+      incr removed
+    }
+  }
+  return $removed
+}
