@@ -13,6 +13,7 @@
 
 set ::balance_buffer     BUFx4_ASAP7_75t_R
 set ::balance_tolerance  20.0
+set ::balance_longest    24
 
 # ============================================================================
 # Clock network queries
@@ -57,8 +58,13 @@ proc balance_gate_above {iterm} {
   return {}
 }
 
+# An unclocked pin reads as infinite and is left out of every group.
 proc balance_arrival {inst pin} {
-  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+  set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
 }
 
 # ============================================================================
@@ -80,6 +86,9 @@ proc balance_groups {} {
       continue
     }
     set arrival [balance_arrival $inst CLK]
+    if {$arrival eq ""} {
+      continue
+    }
     lappend ::balance_all $arrival
     set gate [balance_gate_above $clock_pin]
     if {$gate eq {}} {
@@ -159,6 +168,10 @@ proc balance_remove_buffer {inst} {
 # A chain of count buffers in front of the given loads of one net, placed
 # beside the first load
 proc balance_insert_chain {net loads count tag} {
+  if {$count > $::balance_longest} {
+    puts "clock_balance: [$net getName] needs $count buffers, $::balance_longest placed"
+    set count $::balance_longest
+  }
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_buffer]
   set first [[lindex $loads 0] getInst]
@@ -184,8 +197,10 @@ proc balance_insert_chain {net loads count tag} {
 }
 
 proc balance_update {} {
+  set start [clock seconds]
   estimate_parasitics -placement
   balance_groups
+  puts "clock_balance: timing updated in [expr {[clock seconds] - $start}] s"
 }
 
 # ============================================================================
@@ -259,7 +274,11 @@ proc balance_leaves {target step} {
     if {$net eq "NULL"} {
       continue
     }
-    dict lappend leaves [$net getName] [list $clock_pin [balance_arrival $inst CLK]]
+    set arrival [balance_arrival $inst CLK]
+    if {$arrival eq ""} {
+      continue
+    }
+    dict lappend leaves [$net getName] [list $clock_pin $arrival]
   }
   dict for {name items} $leaves {
     set arrivals {}
@@ -356,7 +375,11 @@ proc balance_macros {target step} {
   set block [ord::get_db_block]
   foreach name $::balance_macros {
     set macro [$block findInst $name]
-    set early [expr {$target - [balance_arrival $macro clk]}]
+    set arrival [balance_arrival $macro clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    set early [expr {$target - $arrival}]
     set count [expr {int(round($early / $step))}]
     if {$early < $::balance_tolerance || $count < 1} {
       continue
@@ -374,7 +397,11 @@ proc balance_trim_macros {target step} {
   set block [ord::get_db_block]
   foreach name $::balance_macros {
     set macro [$block findInst $name]
-    set late  [expr {[balance_arrival $macro clk] - $target}]
+    set arrival [balance_arrival $macro clk]
+    if {$arrival eq ""} {
+      continue
+    }
+    set late  [expr {$arrival - $target}]
     if {$late < $::balance_tolerance} {
       continue
     }
