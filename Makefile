@@ -46,7 +46,8 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth.sha \
 PLACE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/floorplan.sha \
                   flow/global_place.tcl flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flow/pre_cts.tcl \
-                  flow/clock_balance.tcl flow/scan_reorder.tcl flow/post_cts.tcl
+                  flow/clock_balance.tcl flow/scan_reorder.tcl flow/post_cts.tcl \
+                  flow/hold_repair.tcl
 ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/final_report.tcl
 
@@ -98,9 +99,12 @@ place: floorplan
 	  $(ORFS) do-3_3_place_gp && \
 	  $(call RUN,flow/check_place.tcl,3_9_check_place))
 
+# Hold is repaired in a session of the fast corner alone, which writes
+# 4_cts.odb over the tree step's copy.
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts && \
+	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold)
 
 # The flow's repair after global routing would repair hold on a tree whose
 # skew the repair cannot absorb (runs/r03_clock_tree_probes.rst), so routing
@@ -216,6 +220,29 @@ scan-flush-selftest:
 	  echo "scan-flush-selftest: the broken chain was not reported"; exit 1; \
 	fi; \
 	echo "scan-flush-selftest: chain 9 failed as expected"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: handoff
+
+HANDOFF := build/handoff
+
+# Each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes slow clock-to-output delays.
+handoff: final
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(RESULTS)/$(DESIGN)_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(RESULTS)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(RESULTS)/6_final.sdc $(HANDOFF)/$(DESIGN).sdc
+	@ls -l $(HANDOFF)
 
 # ============================================================================
 # Sign-off

@@ -652,3 +652,18 @@ cycles, measured at the pattern port: the indices of all beats of the scoring
 phase except the last, over the cycles from the handshake of its first beat
 to that of its last beat. It also prints the whole-run figure, probabilities
 per 1,000 cycles from reset to the last probability, beside it.
+
+Line and branch coverage of the RTL over all runs is 99.75% and 99.34%, with
+nothing excluded. The lines not reached are two leading-one cases of the
+reciprocal's normalization (``rtl/reciprocal.v``), which need a row sum of
+128 or more, and no case reaches one, and the test-mode bypass of ``rtl/reset_sync.v``, which only scan
+tests use. Coverage runs in every continuous-integration build.
+
+10 RTL Freeze
+=============
+
+The RTL is frozen at commit 55ddfe6. The last change before the freeze moved
+the score buffer's capture gate onto ``clk`` and removed its unit gate,
+because the gate's enable could not meet timing on the clock tree (run r08).
+A later change to ``rtl/`` needs a reason from a report, a review finding or
+a failing test, named in its commit and in the run record that follows it.

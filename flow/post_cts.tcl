@@ -23,18 +23,21 @@ balance_summary trimmed
 
 set target [balance_percentile $::balance_all 0.85]
 puts [format "clock_balance: target %.1f ps" $target]
+# A BUFx4 of a chain adds about 28 ps. The second round takes back
+# buffers where the first overshot.
 foreach round {1 2} {
-  set added [balance_gates $target 22 1]
+  set added [balance_gates $target 28 1]
   balance_update
-  incr added [balance_gates $target 22 2]
+  incr added [balance_gates $target 28 2]
   balance_update
-  incr added [balance_leaves $target 22]
+  incr added [balance_leaves $target 28]
   balance_update
-  incr added [balance_macros $target 22]
+  incr added [balance_macros $target 28]
   balance_update
-  incr removed [balance_trim_macros $target 22]
+  set removed [balance_trim $target 28]
+  incr removed [balance_trim_macros $target 28]
   balance_update
-  puts "clock_balance: round $round, $added buffers added"
+  puts "clock_balance: round $round, $added buffers added, $removed removed"
 }
 balance_summary balanced
 
@@ -44,9 +47,16 @@ detailed_placement
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
-# Setup first, then hold with room for the scan paths between groups
+# Setup only. Hold is repaired in a session with the fast corner alone
+# (flow/hold_repair.tcl): with both corners loaded, axi_clk takes the slow
+# corner's latency down to its gate at the fast corner too, and repair
+# chased a hold miss of 244 ps on the register interface's read data that
+# the fast corner alone puts at 9 ps.
+# The balancing and scan buffers are placed, so long nets are buffered
+# before setup repair. The enables of the operand port's entry gates run
+# 100 um from the port logic to their gates, with a slew of 340 ps.
+repair_design_helper
 repair_timing_helper -setup -repair_tns 100
-repair_timing_helper -hold -max_buffer_percent 8
 
 detailed_placement
 check_placement -verbose

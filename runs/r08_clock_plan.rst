@@ -1,0 +1,122 @@
+.. ----------------------------------------------------------------------------
+.. r08_clock_plan.rst  Clock plan, probes and the second full pass
+.. ----------------------------------------------------------------------------
+
+========================================
+Run r08: Clock Plan and Second Full Pass
+========================================
+
+Run r08 rebuilt the design from synthesis at commit d17d3fb with the clock
+plan of ``doc/specification.rst`` section 7.4, the score buffer's capture
+gate moved onto ``clk``, and the scan chains reordered by clock leaf after
+the tree. The probes that led to the plan ran on the r06 placement and are
+listed first.
+
+Cause
+=====
+
+The port ``clk`` has the specification's BUFx2 driver. The tree builder puts
+its root buffer at the centre of the sinks, so the port drove half the core
+on its own:
+
+::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        8  201.4 1623.0  548.1  548.1 ^ clk (in)
+        1    3.4   91.6  308.9  857.0 ^ delaybuf_0_/Y (BUFx24_ASAP7_75t_R)
+
+The 1.6 ns slew at the root spoiled every branch below it, and it made the
+tree builder's own balancing look useless in run r03. The platform's clock
+wire model (51 ohm/um, against 19 ohm/um on M5) added to the latency.
+
+Probes
+======
+
+Each probe built the tree on the r06 placement and was timed with wires
+estimated from placement. Arrivals are at the register clock pins at the
+slow corner.
+
+==================================================  ===============  ============================
+Tree                                                Registers (ps)   Notes
+==================================================  ===============  ============================
+``-clk_nets`` per gate, M5 wires, no root buffer     1,166 to 1,511   root slew 1.6 ns
+Stock balancing, M5 wires, root buffer               557 to 1,247     8,000 registers in 557 to 710;
+                                                                      23 delay buffers before the
+                                                                      AXI gate
+``-clk_nets`` per gate, M5 wires, root buffer        362 to 1,017     no delay chains, 340 ps
+                                                                      between gate branches
+Stock balancing, then the balancing pass             581 to 785       5% to 95% within 91 ps
+==================================================  ===============  ============================
+
+The stock tree with a root buffer is the best start: its balancing is close
+for the gated branches and wrong only where it chains delay buffers in front
+of the AXI gate and a few free registers. The balancing pass
+(``flow/clock_balance.tcl``) removes those chains and moves early groups to
+one target.
+
+Hold repair on the balanced tree of the r06 placement found 7,699 endpoints
+under the 20 ps margin and added about one buffer every two iterations
+(576 buffers in 1,020 iterations, total slack from -36.0 to -33.7 ns), too
+slow to finish. Most misses were shift paths between flops on different
+clock leaves, whose clock paths part near the root, so on-chip variation
+counts in full. Reordering each chain by clock leaf
+(``flow/scan_reorder.tcl``) cut the shift-path endpoints under 20 ps from
+1,872 to 307, and all endpoints from 4,310 to 2,734.
+
+One gate enable could not be met on any balanced tree. The score buffer's
+unit gate took the normalize pass's read request, a path of 17 cells from
+the pass state, at a clock pin 360 ps earlier than its registers:
+
+::
+
+   Endpoint: u_score_buffer/u_unit_gate/icg (rising clock gating-check)
+    1650.6   data arrival time
+    1433.8   data required time
+    -216.8   slack (VIOLATED)
+
+The unit gate served only four flops and the capture gate, so it was
+removed, and the capture gate hangs directly on ``clk``.
+
+Clock tree of r08
+=================
+
+The balancing pass printed the following. A BUFx4 of a chain adds about
+28 ps at the slow corner, and the second round takes back buffers where the
+first overshot.
+
+::
+
+   clock_balance: built      registers 8567, slow arrival 608.1 to 1307.8 ps, 5% 621.1, median 714.2, 95% 790.7
+   clock_balance: 30 delay buffers removed
+   clock_balance: trimmed    registers 8567, slow arrival 571.7 to 884.3 ps, 5% 611.7, median 674.6, 95% 806.7
+   clock_balance: target 766.8 ps
+   clock_balance: round 2, 57 buffers added, 7 removed
+   clock_balance: balanced   registers 8567, slow arrival 653.5 to 826.6 ps, 5% 751.2, median 769.6, 95% 787.7
+
+Nine registers in ten now lie within 37 ps at the slow corner, against
+about 180 ps as built. The cost is insertion delay: the median register sees
+its clock 770 ps after the port, so 5% on-chip variation is worth about
+38 ps on each side of a path whose clock paths part near the root.
+
+A first attempt repaired hold in the tree step's session, with both corners
+loaded. There ``axi_clk`` takes the slow corner's latency down to its gate
+at the fast corner too, and repair worked on a hold miss of 244 ps into the
+register interface's read data that the fast corner alone puts at 9 ps:
+
+::
+
+   Startpoint: u_csr/flags[1]$_SDFF_PP0_ (clocked by clk)
+   Endpoint:   u_csr/read_value[1]$_SDFF_PN0_ (clocked by axi_clk)
+            -8.9   slack (VIOLATED)     (fast corner alone)
+
+Hold is therefore repaired in a session of its own with the fast corner
+alone (``flow/hold_repair.tcl``). With both corners loaded, setup repair
+likewise ends on a miss of 15.7 ps at a lockup latch into the register
+interface, which the slow corner alone meets with 149 ps.
+
+After the balancing pass, the enables of the operand port's two entry gates
+missed setup by 61 and 50 ps. Their driver, an OAI21x1, ran 100 um to the
+gate with a slew of 340 ps, over the library's limit, and no repair had run
+since the tree. The tree step now runs the flow's design repair before setup
+repair, which buffered six nets and left no setup miss at the slow corner
+but the latch path above.
