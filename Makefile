@@ -38,7 +38,7 @@ RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 # ============================================================================
 
 SETTINGS        = $(FLOW_HOME) | $(SYNTH_DONT_USE) | $(RTL_FILES)
-COMMON_INPUTS   = flow/config.mk constraints/func.sdc
+COMMON_INPUTS   = flow/config.mk constraints/flow.sdc constraints/func.sdc
 SYNTH_INPUTS    = $(COMMON_INPUTS) $(RTL_FILES)
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(STAMPS)/synth.sha \
                    flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
@@ -254,8 +254,11 @@ FINAL_DB := $(RESULTS)/6_final.odb
 
 # The whole sign-off run in both modes, then the project's own checks. A
 # verdict of SIGNOFF FAIL or a failing own check fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with this run's figures.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	scripts/own_checks.sh $(FINAL_DB) || status=1; \
 	exit $$status
 

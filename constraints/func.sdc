@@ -33,12 +33,17 @@ set_clock_uncertainty -hold  10 [get_clocks axi_clk]
 # Mode
 # ============================================================================
 
-# Scan shift is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# The flow reads these constraints through flow.sdc with both test inputs
+# free, so that their nets are buffered and the shift paths repaired.
+if {![info exists flow_test_inputs_free]} {
 
-# Test mode is off in functional mode, so the reset synchronizers and the
-# register interface clock gate work normally.
-set_case_analysis 0 [get_ports test_mode]
+  # Scan shift is off in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Test mode is off in functional mode, so the reset synchronizers and the
+  # register interface clock gate work normally.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # ============================================================================
 # Ports and derates

@@ -22,7 +22,7 @@ proc fail {message} {
 # ============================================================================
 
 utl::teeStringBegin
-read_sdc $::env(PROJECT_SDC)
+read_sdc $::env(FUNC_SDC)
 set sdc_log [utl::teeStringEnd]
 foreach line [split $sdc_log \n] {
   if {[regexp {not found|matches nothing|STA-0[0-9]+\]} $line]} {

@@ -14,11 +14,14 @@ export PLATFORM        = asap7
 # ============================================================================
 
 export VERILOG_FILES  ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
-export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
 
 # SDC_FILE is unset after synthesis, so the clock tree step finds the
 # constraints under this name when it reads them again.
 export PROJECT_SDC     = $(SDC_FILE)
+
+# The checks and reports read the functional mode as sign-off does.
+export FUNC_SDC        = $(PROJECT_DIR)/constraints/func.sdc
 
 MACRO_NAMES            = fakeram7_256x256 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)

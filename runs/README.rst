@@ -83,3 +83,23 @@ the specification's uncertainty. Area is the core.
      - 23,835 after iteration 0
      - 41,032
      - ``r06_first_full_pass.rst``
+   * - r07
+     - 566b238
+     - detailed route, iteration 1 (stopped)
+     - as r06
+     - as r06
+     - as r06
+     - 0 on every layer
+     - 23,835 after iteration 0
+     - 41,032
+     - none; r06 routed again, stopped to free memory for r08
+   * - r08
+     - 2b75807
+     - @@R08STAGE@@
+     - @@R08WNS@@
+     - @@R08TNS@@
+     - @@R08HOLD@@
+     - 0 on every layer
+     - @@R08DRC@@
+     - 41,025
+     - ``r08_clock_plan.rst``, ``outline.rst``

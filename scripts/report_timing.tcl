@@ -11,7 +11,7 @@ if {[string match "4_*" $::env(REPORT_STAGE)] || [string match "5_*" $::env(REPO
       || [string match "6_*" $::env(REPORT_STAGE)]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(PROJECT_SDC)
+read_sdc $::env(FUNC_SDC)
 if {[string match "5_*" $::env(REPORT_STAGE)] || [string match "6_*" $::env(REPORT_STAGE)]} {
   estimate_parasitics -global_routing
 } else {
