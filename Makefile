@@ -47,7 +47,7 @@ PLACE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/floorplan.sha \
                   flow/global_place.tcl flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flow/pre_cts.tcl \
                   flow/clock_balance.tcl flow/scan_reorder.tcl flow/post_cts.tcl \
-                  flow/hold_repair.tcl
+                  flow/hold_repair.tcl flow/slow_repair.tcl
 ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/final_report.tcl
 
@@ -99,12 +99,14 @@ place: floorplan
 	  $(ORFS) do-3_3_place_gp && \
 	  $(call RUN,flow/check_place.tcl,3_9_check_place))
 
-# Hold is repaired in a session of the fast corner alone, which writes
-# 4_cts.odb over the tree step's copy.
+# Hold is repaired in a session of the fast corner alone, then setup and
+# hold in one of the slow corner alone. Each writes 4_cts.odb over the tree
+# step's copy.
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts && \
-	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold)
+	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold && \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/slow_repair.tcl RUN_LOG_NAME_STEM=4_3_slow)
 
 # The flow's repair after global routing would repair hold on a tree whose
 # skew the repair cannot absorb (runs/r03_clock_tree_probes.rst), so routing

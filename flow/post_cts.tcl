@@ -6,6 +6,20 @@ set ::balance_serial 0
 balance_port_buffer clk BUFx16f_ASAP7_75t_R
 balance_connect_macros
 
+# The tree builder's delay buffers are BUFx24 like the rest of its tree, and
+# most of them sit above the gates, where they switch every cycle at idle.
+# Each drives one buffer, so a BUFx4 serves, with a quarter of the input
+# capacitance (0.54 against 2.35 fF) and a smaller internal load.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "*delaybuf*" [$inst getName]]} {
+    $inst swapMaster $delay_master
+    incr swapped
+  }
+}
+puts "clock_balance: $swapped delay buffers swapped to BUFx4"
+
 # The port delays count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again before any change.
 set ::clock_tree_built 1

@@ -40,9 +40,9 @@ openroad -exit -no_splash -no_init "$logs/netlist.tcl" > "$logs/netlist.log" 2>&
 
 step cells        env DATABASE="$database" LIMITS=1 openroad -exit -no_splash -no_init scripts/cell_report.tcl
 step reset-xcheck scripts/reset_xcheck.sh "$logs/xcheck" "" "$netlist"
-step scan-flush   make --no-print-directory scan-flush DATABASE="$database"
-step power-ratio  make --no-print-directory power DATABASE="$database"
-step floorplan    make --no-print-directory check-floorplan
+step scan-flush   scripts/scan_flush.sh "$database" build/scan
+step power-ratio  scripts/power_ratio.sh "$database"
+step floorplan    make --no-print-directory check-floorplan-only
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
