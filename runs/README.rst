@@ -95,11 +95,21 @@ the specification's uncertainty. Area is the core.
      - none; r06 routed again, stopped to free memory for r08
    * - r08
      - 2b75807
-     - @@R08STAGE@@
-     - @@R08WNS@@
-     - @@R08TNS@@
-     - @@R08HOLD@@
+     - detailed route, iteration 2 (running)
+     - -114.5 (after the tree, SS)
+     - -130.2
+     - -15.0 (SS), +1.8 (FF)
      - 0 on every layer
-     - @@R08DRC@@
+     - 2,356 after iteration 1
      - 41,025
      - ``r08_clock_plan.rst``, ``outline.rst``
+   * - r09
+     - c661567
+     - global route (stopped before detailed route)
+     - +0.2 (after the tree, SS)
+     - 0
+     - +5.1 (SS), +4.1 (FF)
+     - not read
+     - not run
+     - 41,025
+     - in ``r08_clock_plan.rst``

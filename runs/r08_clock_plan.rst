@@ -6,7 +6,7 @@
 Run r08: Clock Plan and Second Full Pass
 ========================================
 
-Run r08 rebuilt the design from synthesis at commit d17d3fb with the clock
+Run r08 rebuilt the design from synthesis at commit 2b75807 with the clock
 plan of ``doc/specification.rst`` section 7.4, the score buffer's capture
 gate moved onto ``clk``, and the scan chains reordered by clock leaf after
 the tree. The probes that led to the plan ran on the r06 placement and are
@@ -120,3 +120,116 @@ gate with a slew of 340 ps, over the library's limit, and no repair had run
 since the tree. The tree step now runs the flow's design repair before setup
 repair, which buffered six nets and left no setup miss at the slow corner
 but the latch path above.
+
+Timing after the tree
+=====================
+
+After the hold session, each corner was timed alone with wires estimated
+from placement (``4_cts.odb``):
+
+================================  ===========  ===========
+Figure                            Slow (SS)    Fast (FF)
+================================  ===========  ===========
+Setup WNS                         -114.5 ps    +196.1 ps
+Setup TNS                         -130.2 ps    0
+Hold WNS                          -15.0 ps     +1.8 ps
+Hold TNS                          -466.9 ps    0
+================================  ===========  ===========
+
+The fast session added about 2,700 hold buffers. Three of them went on the
+input ``pat_data[56]``, which also starts the longest path to the pattern
+walker's ready register, and that path's slow-corner setup fell from -28.7
+to -114.5 ps, since the fast session cannot see the slow corner:
+
+::
+
+     590.0 1351.4 v input external delay
+      32.5 1389.9 v hold16542/Y (BUFx2_ASAP7_75t_R)
+      30.6 1420.4 v hold15965/Y (BUFx2_ASAP7_75t_R)
+      29.0 1449.4 v hold16543/Y (BUFx2_ASAP7_75t_R)
+     ...
+    -114.5   slack (VIOLATED)
+
+The ready register itself is clocked at 668 ps, 93 ps before the mean of
+the port registers (761 ps), which is outside the specification's window of
+5% of the period around the mean. The balancing pass did not move it. The slow-corner
+hold misses are port registers of the operand stream clocked after the
+mean arrival, where the input's minimum delay of 0 leaves no room:
+
+::
+
+   u_operand_input/data_q[36]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  768.6  753.6  -15.0 (VIOLATED)
+
+Routing
+=======
+
+Global routing left no overflow on any layer, with 27.4% of the resources
+used (M2 36.9%, M3 36.0%, M6 37.2%). Detailed routing runs at about 30 GB and
+50 minutes an iteration on eight threads:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 23922.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 2356 violations.
+
+Power and scan on the tree
+==========================
+
+The power ratios and the scan flush ran on ``4_cts.odb`` of r08, with wires
+estimated from placement. The clock network now takes 6.6 mW at full load
+and 1.8 mW at idle, and the idle ratio has one point of margin:
+
+===========================  =========  =========  ======
+Group (mW)                   full_load  half_load  idle
+===========================  =========  =========  ======
+broadcast stage              0.663      0.668      0.663
+clock network                6.643      4.371      1.802
+ungated flops                0.143      0.133      0.121
+rest of the logic            22.057     12.041     1.489
+leakage                      0.043      0.043      0.061
+standard cells               29.549     17.258     4.136
+macros (not in the ratios)   14.564     14.531     14.498
+===========================  =========  =========  ======
+
+::
+
+   idle         / full_load    14.0%   limit  15.0%   pass
+   half_load    / full_load    58.4%   limit  60.0%   pass
+   scan_flush: 1616 cycles in 448 s
+   scan_flush: PASS
+
+Run r09
+=======
+
+Run r09 (commit c661567 for its last step) changes three things, and stops
+before detailed routing, for which r08's router leaves no memory:
+
+- The flow reads ``constraints/flow.sdc``, the functional constraints
+  without case analysis on ``scan_en`` and ``test_mode``. Under case
+  analysis the repair commands skipped both nets, and in r08 ``scan_en``
+  drives 8,633 pins straight from its port.
+- The tree builder's delay buffers become BUFx4, with a quarter of the
+  input capacitance of its BUFx24. Most of them switch at idle.
+- A session of the slow corner alone repairs setup, without removing
+  buffers, and then hold after the fast session
+  (``flow/slow_repair.tcl``). It found 14 setup endpoints and 177 hold
+  endpoints and added 195 hold buffers.
+
+With wires estimated from placement, r09's tree database meets both
+corners:
+
+================================  ===========  ===========
+Figure                            Slow (SS)    Fast (FF)
+================================  ===========  ===========
+Setup WNS                         +0.2 ps      +251.2 ps
+Hold WNS                          +5.1 ps      +4.1 ps
+================================  ===========  ===========
+
+Not done
+========
+
+Neither run has a routed database, a GDS or a sign-off run yet. The
+slow-corner session ran by hand on r09's tree database and is part of the
+flow from commit c661567. Setup at the slow corner has 0.2 ps of margin on
+estimated wires, so the extracted timing may miss by a few picoseconds.
