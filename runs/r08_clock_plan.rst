@@ -150,9 +150,11 @@ to -114.5 ps, since the fast session cannot see the slow corner:
      ...
     -114.5   slack (VIOLATED)
 
-The ready register itself is clocked at 668 ps, 93 ps before the mean of
-the port registers (761 ps), which is outside the specification's window of
-5% of the period around the mean. The balancing pass did not move it. The slow-corner
+The ready register's clock arrives at 759 ps at the slow corner, beside the
+port registers' mean of 761 ps, but setup takes its early arrival, 668 ps:
+the 5% derates on a 760 ps insertion delay cost a port path 93 ps, with no
+common-path credit, since the launch is the port. A shorter tree would
+return most of that. The slow-corner
 hold misses are port registers of the operand stream clocked after the
 mean arrival, where the input's minimum delay of 0 leaves no room:
 
