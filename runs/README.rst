@@ -109,7 +109,7 @@ the specification's uncertainty. Area is the core.
      - +0.2 (after the tree, SS)
      - 0
      - +5.1 (SS), +4.1 (FF)
-     - not read
+     - 0 on every layer
      - not run
      - 41,025
      - in ``r08_clock_plan.rst``

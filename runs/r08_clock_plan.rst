@@ -218,6 +218,22 @@ before detailed routing, for which r08's router leaves no memory:
   (``flow/slow_repair.tcl``). It found 14 setup endpoints and 177 hold
   endpoints and added 195 hold buffers.
 
+Global routing of r09 (on its tree before the slow-corner session) left no
+overflow on any layer, 27.4% of the resources used. The power ratios on its
+tree database, wires estimated, show what the smaller delay buffers save:
+
+===========================  =========  =========  ======
+Group (mW)                   full_load  half_load  idle
+===========================  =========  =========  ======
+clock network                6.210      4.010      1.615
+standard cells               29.082     16.875     3.945
+===========================  =========  =========  ======
+
+::
+
+   idle         / full_load    13.6%   limit  15.0%   pass
+   half_load    / full_load    58.0%   limit  60.0%   pass
+
 With wires estimated from placement, r09's tree database meets both
 corners:
 

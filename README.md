@@ -36,8 +36,8 @@ finished detailed routing and the whole sign-off run yet.
 | Static IR drop at full load | <= 2% per rail | not measured | open |
 | SLVT share | <= 32% of cells | 0.5% (399 of 80,771) after the clock tree | r08 |
 | Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | r08 |
-| Idle power / full load | <= 15% | 14.0% after the clock tree, wires estimated | r08 |
-| Half load power / full load | <= 60% | 58.4% after the clock tree, wires estimated | r08 |
+| Idle power / full load | <= 15% | 13.6% after the clock tree, wires estimated (r08: 14.0%) | r09 |
+| Half load power / full load | <= 60% | 58.0% after the clock tree, wires estimated (r08: 58.4%) | r09 |
 | Standard cells | about 50,000 (estimate) | 80,771 after the clock tree and hold repair, `LANES` = 2 | r08 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
@@ -63,7 +63,7 @@ checks on the final netlist are still to come. r08 was built with
 `scan_en` and `test_mode` under case analysis, which left `scan_en`
 unbuffered (8,633 pins); r09 leaves them free in the flow and adds the
 slow-corner session, and stops before detailed routing. The idle ratio has
-one point of margin. Every open item stands in
+less than 1.5 points of margin. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit 55ddfe6 (specification section 10). A later RTL
