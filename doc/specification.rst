@@ -583,9 +583,9 @@ supply pins. The static drop must stay within 2% per rail at full load, with
 7.4 Clock tree
 --------------
 
-The tree is built in four steps by ``flow/pre_cts.tcl``,
-``flow/clock_balance.tcl`` and ``flow/post_cts.tcl``, around the flow's tree
-builder.
+The tree is built in five steps by ``flow/pre_cts.tcl``,
+``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``
+and ``flow/slow_repair.tcl``, around the flow's tree builder.
 
 ======  =====================================================================
 Step    Action
@@ -597,17 +597,27 @@ Step    Action
         against the free one with chains of delay buffers.
 3       ``clk`` drives a BUFx16f root buffer placed at its pin, and each SRAM
         clock pin joins the free clock net of its unit's gate.
-4       Every register group is moved to one target arrival at the slow
-        corner, then setup and hold are repaired.
+4       The tree builder's delay buffers become BUFx4, every register group
+        is moved to one target arrival at the slow corner, the scan chains
+        are reordered by clock leaf, and setup is repaired.
+5       Hold is repaired in a session of the fast corner alone, then setup
+        and hold in a session of the slow corner alone.
 ======  =====================================================================
+
+Hold is not repaired with both corners loaded, because ``axi_clk`` then
+takes the slow corner's latency down to its gate at the fast corner too,
+which made up a hold miss of 244 ps on the register interface's read data.
+The flow reads ``constraints/flow.sdc``, the functional constraints without
+case analysis on ``scan_en`` and ``test_mode``, so that both nets are
+buffered and the shift paths repaired.
 
 The root buffer is needed because the port's driver is a BUFx2. Driving the
 root net of the tree across half the core, it gave a 1.6 ns slew and put
 about 500 ps of slow-corner latency above the first buffer. BUFx24 is the tree
-builder's own choice at every level. It is kept because a tree of these
-buffers meets the 60 ps clock-slew limit at the typical corner with sinks
-spread over the whole lane. Clock nets are routed on M4 to M7, and the root
-nets get the flow's non-default rule of double spacing.
+builder's own choice at every level and is kept in this pass. Smaller tree
+buffers would save clock power, and whether they meet the 60 ps clock-slew
+limit at the typical corner is not yet tried. Clock nets are routed on M4
+to M7.
 
 A register group is the set of registers below one clock gate, or on one
 leaf net of the free tree. The tree builder's delay chains put the AXI gate
