@@ -108,14 +108,17 @@ cts: place
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold && \
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/slow_repair.tcl RUN_LOG_NAME_STEM=4_3_slow)
 
-# The flow's repair after global routing would repair hold on a tree whose
-# skew the repair cannot absorb (runs/r03_clock_tree_probes.rst), so routing
-# keeps the database of the clock tree step. The kit has no antenna rules,
-# and the antenna repair after global routing ran for over 30 minutes with
-# nothing to repair (runs/r06_first_full_pass.rst), so it is skipped.
+# The flow's repair after global routing loads both corners, which gives
+# axi_clk the slow latency at the fast corner (flow/hold_repair.tcl), so
+# routing keeps the repaired database of the clock tree step. The kit has no
+# antenna rules. The antenna repair after global routing ran for over 30
+# minutes with nothing to repair (runs/r06_first_full_pass.rst), and the one
+# after detailed routing would route the whole block again if it reported a
+# change, so both are skipped.
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
-	  $(ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 do-route)
+	  $(ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
+	    SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,\
