@@ -95,12 +95,12 @@ the specification's uncertainty. Area is the core.
      - none; r06 routed again, stopped to free memory for r08
    * - r08
      - 2b75807
-     - detailed route, iteration 2 (running)
+     - detailed route, 0 violations
      - -114.5 (after the tree, SS)
      - -130.2
      - -15.0 (SS), +1.8 (FF)
      - 0 on every layer
-     - 2,356 after iteration 1
+     - 0 (router)
      - 41,025
      - ``r08_clock_plan.rst``, ``outline.rst``
    * - r09

@@ -166,14 +166,26 @@ Routing
 =======
 
 Global routing left no overflow on any layer, with 27.4% of the resources
-used (M2 36.9%, M3 36.0%, M6 37.2%). Detailed routing runs at about 30 GB and
-50 minutes an iteration on eight threads:
+used (M2 36.9%, M3 36.0%, M6 37.2%). Detailed routing took 30 GB and 2 hours
+20 minutes on eight threads, most of it in the first two iterations, and
+ended clean:
 
 ::
 
    [INFO DRT-0199]   Number of violations = 23922.
-   [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 100% with 2356 violations.
+   [INFO DRT-0199]   Number of violations = 2844.
+   [INFO DRT-0199]   Number of violations = 1661.
+   [INFO DRT-0199]   Number of violations = 55.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Took 8410 seconds: detailed_route ...
+
+The flow then started its antenna repair after detailed routing, which the
+route stage did not skip yet, and which would route the whole block again
+if it reported a change. It is skipped from now on.
 
 Power and scan on the tree
 ==========================
@@ -247,7 +259,7 @@ Hold WNS                          +5.1 ps      +4.1 ps
 Not done
 ========
 
-Neither run has a routed database, a GDS or a sign-off run yet. The
+Run r09 has no routed database. The
 slow-corner session ran by hand on r09's tree database and is part of the
 flow from commit c661567. Setup at the slow corner has 0.2 ps of margin on
 estimated wires, so the extracted timing may miss by a few picoseconds.
