@@ -21,8 +21,8 @@ database.
 
 The figures below name their run. Runs r08 and r09 are at commits 2b75807
 and c661567 (records in [runs/](runs/README.rst)); the bench figures are
-from the RTL frozen at 55ddfe6. The design is **not signed off**: no run has
-finished detailed routing and the whole sign-off run yet.
+from the RTL frozen at 55ddfe6. The design is **not signed off**: the whole
+sign-off run has not run on a final database yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -56,13 +56,15 @@ one of the slow corner alone, because a session with both corners gives
 `axi_clk` the slow latency at the fast corner. The power ratios and the scan
 flush pass on the clock-tree database (r08).
 
-Open: detailed routing of 80,771 cells takes about 50 minutes an iteration
-(r08 went from 23,922 violations to 2,356 in its first two), so the routed
-database, GDS, the whole sign-off run in both modes, IR drop and the own
-checks on the final netlist are still to come. r08 was built with
-`scan_en` and `test_mode` under case analysis, which left `scan_en`
-unbuffered (8,633 pins); r09 leaves them free in the flow and adds the
-slow-corner session, and stops before detailed routing. The idle ratio has
+Open: run r08 routed with no violation from the router after 2 h 20 min of
+detailed routing (30 GB, eight threads), and its final database, GDS, the
+whole sign-off run in both modes, IR drop and the own checks on the final
+netlist are still to come. r08 was built with `scan_en` and `test_mode`
+under case analysis, which left `scan_en` unbuffered (8,633 pins), and its
+hold repair at the fast corner cost setup at the slow corner (-114.5 ps on
+the pattern walker's ready register). r09 leaves the test inputs free in the
+flow and adds the slow-corner session, meets both corners at the tree with
+estimated wires, and stops before detailed routing. The idle ratio has
 less than 1.5 points of margin. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
