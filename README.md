@@ -10,12 +10,12 @@ cycle. It is built flat in ASAP7 at 850 MHz with six SRAM macros. The
 specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout, colored by unit](runs/images/r02_placed.png)
+![Routed layout of run r08, colored by unit](runs/images/r08_final.png)
 
-Placed layout of run r02, colored by unit: lane 0 blue, lane 1 green, key
-macros and score macros dark grey, broadcast bank orange, normalize pass
-teal. The picture of the routed run r08 replaces it once r08 has a final
-database.
+Routed layout of run r08, colored by unit: lane 0 blue, lane 1 green, key
+macros and score macros dark grey, broadcast bank orange, operand input
+purple, pattern walker pink, scale stage red, normalizer yellow, normalize
+pass teal, output stage brown, clock cells black.
 
 ## Targets and results
 
