@@ -82,6 +82,16 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and axi_clk registers"
 
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[16]",
+          "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]",
+          "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]",
+          "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]",
+          "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]",
+          "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "responses are OKAY or SLVERR, whose low bit is 0, and no register is wider than 16 bits"
+
 # ============================================================================
 # Power
 # ============================================================================
