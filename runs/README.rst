@@ -95,12 +95,12 @@ the specification's uncertainty. Area is the core.
      - none; r06 routed again, stopped to free memory for r08
    * - r08
      - 2b75807
-     - detailed route, 0 violations
-     - -114.5 (after the tree, SS)
-     - -130.2
-     - -15.0 (SS), +1.8 (FF)
+     - GDS and the whole sign-off run (SIGNOFF FAIL)
+     - -184.5 (SS, extracted)
+     - -8,580
+     - -160.7 (FF), -150.3 (SS)
      - 0 on every layer
-     - 0 (router)
+     - 0 (router); DRC passes
      - 41,025
      - ``r08_clock_plan.rst``, ``outline.rst``
    * - r09

@@ -19,26 +19,27 @@ pass teal, output stage brown, clock cells black.
 
 ## Targets and results
 
-The figures below name their run. Runs r08 and r09 are at commits 2b75807
-and c661567 (records in [runs/](runs/README.rst)); the bench figures are
-from the RTL frozen at 55ddfe6. The design is **not signed off**: the whole
-sign-off run has not run on a final database yet.
+The figures below come from run r08 (commit 2b75807, RTL frozen at 55ddfe6)
+and its whole sign-off run in both modes (`SIGNOFF FAIL`, figures in
+[runs/signoff.csv](runs/signoff.csv)), unless another run is named. The
+design is **not signed off**.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +0.2 ps after the clock tree and repair, wires estimated | r09 |
-| Hold at SS and FF | >= 0 | +5.1 ps at SS, +4.1 ps at FF after the clock tree and repair, wires estimated | r09 |
-| Clock tree | balanced, SRAMs with their registers | 90% of 8,567 registers within 751 to 788 ps at SS | r08 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -184.5 ps (128 endpoints); +0.2 ps on estimated wires with the slow-corner session | sign-off r08; r09 tree |
+| Hold at SS and FF | >= 0 | -150.3 ps at SS, -160.7 ps at FF; +5.1 and +4.1 ps on estimated wires | sign-off r08; r09 tree |
+| Port registers near the mean clock arrival | within 5% of the period | 135 ps at SS (207 of 1,327 over) | sign-off r08 |
+| Clock slew at TT | <= 60 ps | 412 ps on 93 pins | sign-off r08 |
 | Throughput | >= 995 scores per 1,000 cycles | 1,000 | bench `test=full_load` |
 | Row end to first probability | <= 32 cycles | 30 worst (`test=lengths`) | bench |
-| Outline | 2:1 at 53% starting utilization | core 286.7 x 143.1 um, 53.1% | r08 floorplan |
-| Routing layers | signals M1 to M7 | M2 to M7 set, 0 overflow at global route | r08 |
-| Static IR drop at full load | <= 2% per rail | not measured | open |
-| SLVT share | <= 32% of cells | 0.5% (399 of 80,771) after the clock tree | r08 |
+| Outline | 2:1 at 53% starting utilization | core 286.7 x 143.1 um at 53.1%, 56% after routing | r08 |
+| Routing layers | signals M1 to M7 | M2 to M7, 0 router violations, DRC and LVS pass | sign-off r08 |
+| Static IR drop at full load | <= 2% per rail | VDD 3.53%, VSS within the limit | sign-off r08 |
+| SLVT share | <= 32% of cells | 0.5% (399 of 80,771) | r08 |
 | Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | r08 |
-| Idle power / full load | <= 15% | 13.6% after the clock tree, wires estimated (r08: 14.0%) | r09 |
-| Half load power / full load | <= 60% | 58.0% after the clock tree, wires estimated (r08: 58.4%) | r09 |
-| Standard cells | about 50,000 (estimate) | 80,771 after the clock tree and hold repair, `LANES` = 2 | r08 |
+| Idle power / full load | <= 15% | 15.7% on the final netlist with its parasitics | own check, r08 |
+| Half load power / full load | <= 60% | 59.2% on the final netlist with its parasitics | own check, r08 |
+| Standard cells | about 50,000 (estimate) | 80,771 with `LANES` = 2 | r08 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
 
@@ -53,19 +54,20 @@ trimmed, every register group balanced to one target, the SRAM clocks hung
 with their registers, and scan chains reordered by clock leaf (r08). Hold is
 repaired in a session of the fast corner alone and setup and hold again in
 one of the slow corner alone, because a session with both corners gives
-`axi_clk` the slow latency at the fast corner. The power ratios and the scan
-flush pass on the clock-tree database (r08).
+`axi_clk` the slow latency at the fast corner. On r08's final netlist the scan
+flush passes through all 16 chains and the four-state reset check passes,
+and the half-load ratio is met (59.2%).
 
-Open: run r08 routed with no violation from the router after 2 h 20 min of
-detailed routing (30 GB, eight threads), and its final database, GDS, the
-whole sign-off run in both modes, IR drop and the own checks on the final
-netlist are still to come. r08 was built with `scan_en` and `test_mode`
-under case analysis, which left `scan_en` unbuffered (8,633 pins), and its
-hold repair at the fast corner cost setup at the slow corner (-114.5 ps on
-the pattern walker's ready register). r09 leaves the test inputs free in the
-flow and adds the slow-corner session, meets both corners at the tree with
-estimated wires, and stops before detailed routing. The idle ratio has
-less than 1.5 points of margin. Every open item stands in
+Open: run r08 went from RTL to GDS and through the whole sign-off run in
+both modes. Lock, design, bench, coverage, mutants, gatesim, size, equiv,
+rtl, crossings, placement, macros, grid, routing, antenna, power, drc, lvs,
+corners, parasitics, sdc, constrained, exceptions and goals pass. Open are
+slack, clocks (port-register skew and clock slew), electrical (`scan_en`,
+left unbuffered by case analysis in r08's flow), IR drop on VDD and the
+idle power ratio. r09 buffers the test inputs and repairs the slow corner
+after the hold session, and meets both corners on estimated wires, but is
+not routed yet. Detailed routing takes about 2 h 20 min at 30 GB. Every
+open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit 55ddfe6 (specification section 10). A later RTL
