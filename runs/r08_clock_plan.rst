@@ -247,11 +247,12 @@ kit has no LVS deck. The open checks:
    fail constant_output: 18 constant outputs not listed under [[allow]]
 
 The setup miss is the path that the fast-corner hold session spoiled, and
-the slow-corner session of r09 repairs it on estimated wires. The hold
-misses after extraction are shift paths and port paths that the 10 ps
-margin on estimated wires did not cover. The clock slew and port skew point
-at the operand input's registers, where the balancing chains of leaf nets
-are placed at the first load and drive the rest of a spread leaf. The
+the slow-corner session of r09 repairs it on estimated wires. The worst
+hold miss after extraction is a shift path, which the 10 ps margin on
+estimated wires did not cover; the other 934 were not read one by one. The
+clock slew and port skew both point at the operand input's registers. A
+likely cause, not yet checked, is a balancing chain placed at the first
+load of a leaf net and driving the rest of a spread leaf. The
 constant outputs are the low bit of each AXI response and read data bits 31
 to 16, now listed under ``[[allow]]``.
 
