@@ -47,19 +47,22 @@ PLACE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/floorplan.sha \
                   flow/global_place.tcl flow/scan_stitch.tcl flow/check_place.tcl
 CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flow/pre_cts.tcl \
                   flow/clock_balance.tcl flow/scan_reorder.tcl flow/post_cts.tcl \
-                  flow/hold_repair.tcl flow/slow_repair.tcl
+                  flow/hold_repair.tcl flow/slow_repair.tcl flow/eco_ports.tcl \
+                  flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl
 ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_repair.tcl \
                   flow/eco_extract.tcl flow/eco_ports.tcl flow/clock_balance.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
 
 # A stage is redone when the digest of its inputs' content differs from the
-# one stored with its last good run, whatever the files' dates say.
+# one stored with its last good run, whatever the files' dates say. Paths
+# enter the digest without the build folder, so that a build moved or named
+# on the command line keeps its stages.
 # $(1) stage, $(2) inputs, $(3) result, $(4) command, $(5) settings of the
 # stage alone
 define stage
 	@mkdir -p $(STAMPS)
-	@digest=$$( { echo '$(SETTINGS)'; $(if $(5),echo '$(5)';) for file in $(2); do echo "== $$file"; cat "$$file"; done; } \
+	@digest=$$( { echo '$(SETTINGS)'; $(if $(5),echo '$(5)';) for file in $(2); do echo "== $${file#$(BUILD)/}"; cat "$$file"; done; } \
 	            | sha256sum | cut -d' ' -f1 ) || exit 1; \
 	if [ -f $(3) ] && [ "$$digest" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(3)"; \
@@ -103,13 +106,15 @@ place: floorplan
 	  $(call RUN,flow/check_place.tcl,3_9_check_place))
 
 # Hold is repaired in a session of the fast corner alone, then setup and
-# hold in one of the slow corner alone. Each writes 4_cts.odb over the tree
-# step's copy.
+# hold in one of the slow corner alone, then the input ports' hold in mode
+# shift. Each writes 4_cts.odb over the tree step's copy.
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts && \
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold && \
-	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/slow_repair.tcl RUN_LOG_NAME_STEM=4_3_slow)
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/slow_repair.tcl RUN_LOG_NAME_STEM=4_3_slow && \
+	  $(ORFS) SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
+	    run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_4_shift)
 
 # The flow's own repair after global routing is replaced by
 # flow/grt_repair.tcl, which leaves axi_clk's paths out of hold repair

@@ -167,7 +167,8 @@ proc balance_remove_buffer {inst} {
 }
 
 # A chain of count buffers in front of the given loads of one net, placed
-# beside the first load
+# beside the first load's pin. A macro's origin lies 42 um from its clock
+# pin, so the pin's own box is used.
 proc balance_insert_chain {net loads count tag} {
   if {$count > $::balance_longest} {
     puts "clock_balance: [$net getName] needs $count buffers, $::balance_longest placed"
@@ -175,8 +176,9 @@ proc balance_insert_chain {net loads count tag} {
   }
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_buffer]
-  set first [[lindex $loads 0] getInst]
-  lassign [$first getLocation] x y
+  set box [[lindex $loads 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set index 0} {$index < $count} {incr index} {
     incr ::balance_serial
     set name "clkbal_${tag}_$::balance_serial"
@@ -575,9 +577,13 @@ proc balance_trim_macros {target step} {
   return $removed
 }
 
-# A clock gate whose pin sees a slow edge gets a buffer of its own beside it,
-# driven from the net above its leaf buffer. The top tree's leaf buffers
-# drive several gates across a lane.
+# A clock gate whose pin sees a slow edge gets a buffer of its own, driven
+# from the net above its leaf buffer. The top tree's leaf buffers drive
+# several gates across a lane. The new buffer stands beside the leaf buffer
+# and drives the long wire to the gate alone. Placed at the gate, it drew
+# the net above across the lane instead: in run r11 that net of the key
+# store and operand gates was 268 um long once routed, with 218 ps of slew
+# at the fast corner.
 # A gate is slow when its clock pin's slew reaches slew_limit or, with a
 # max_distance, when it stands farther than that from its driver.
 proc balance_isolate_gates {slew_limit {max_distance 0.0}} {
@@ -604,8 +610,7 @@ proc balance_isolate_gates {slew_limit {max_distance 0.0}} {
     $clock_pin connect $out_net
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $out_net
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation $x1 $y1
     $buffer setPlacementStatus PLACED
     incr added
   }
@@ -613,23 +618,30 @@ proc balance_isolate_gates {slew_limit {max_distance 0.0}} {
 }
 
 # Buffers that still drive a slow clock edge after balancing are upsized.
-proc balance_upsize_slow {slew_limit master_name} {
+# The inputs of tree buffers have a limit of their own, since no register
+# sees them and their edges were the first to slow down once routed.
+proc balance_upsize_slow {slew_limit master_name {buffer_limit 1e9}} {
   set master [[ord::get_db] findMaster $master_name]
   set upsized 0
   foreach inst [[ord::get_db_block] getInsts] {
+    set limit $slew_limit
     if {[[$inst getMaster] isBlock]} {
       set pin clk
     } elseif {[balance_is_register $inst] || [balance_is_gate $inst]} {
       set pin CLK
+    } elseif {[balance_is_buffer $inst] && [[$inst findITerm A] getNet] ne "NULL"
+              && [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
+      set pin A
+      set limit $buffer_limit
     } else {
       continue
     }
     set slew [get_property [get_pins [$inst getName]/$pin] slew_max_rise]
-    if {$slew eq "" || $slew < $slew_limit} continue
+    if {$slew eq "" || $slew < $limit} continue
     set driver [balance_driver [[$inst findITerm $pin] getNet]]
     if {$driver eq "" || ![balance_is_buffer [$driver getInst]]} continue
     set buffer [$driver getInst]
-    if {[[$buffer getMaster] getName] eq $master_name} continue
+    if {[regexp {BUFx1[26]} [[$buffer getMaster] getName]]} continue
     puts [format "clock_balance: %s upsized for %.1f ps at %s" [$buffer getName] $slew [$inst getName]]
     $buffer swapMaster $master
     incr upsized

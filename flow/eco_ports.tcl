@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
-# eco_ports.tcl  Late port registers moved to a clock net near the mean
+# eco_ports.tcl  Port registers moved to a clock net near the mean
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# A port register clocked more than limit after the mean arrival moves to
-# the nearest clock net within radius um that lies in its own gate domain
-# and whose registers are clocked within half the limit of the mean. The
+# A port register clocked more than limit after the mean arrival, or more
+# than early_limit before it, moves to the nearest clock net within radius
+# um that lies in its own gate domain and whose registers are clocked within
+# half the limit of the mean. The
 # pattern walker's ready register sat at the far end of the free tree's
 # west branch in run r11, 104 ps after the mean at the slow corner, with a
 # net of the same domain at the mean 8 um away.
@@ -23,7 +24,7 @@ proc eco_mean_arrival {} {
   balance_mean $arrivals
 }
 
-proc eco_late_ports {limit} {
+proc eco_late_ports {limit {early_limit 1e9}} {
   set block [ord::get_db_block]
   set mean  [eco_mean_arrival]
 
@@ -53,7 +54,7 @@ proc eco_late_ports {limit} {
     if {![dict exists $names [string map {\\ {}} [$inst getName]]]} continue
     if {![balance_is_register $inst]} continue
     set arrival [balance_arrival $inst CLK]
-    if {$arrival ne "" && $arrival - $mean > $limit} {
+    if {$arrival ne "" && ($arrival - $mean > $limit || $mean - $arrival > $early_limit)} {
       lappend late $inst
       puts [format "eco_ports: %s %+.1f ps from the mean" [$inst getName] [expr {$arrival - $mean}]]
     }

@@ -16,7 +16,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Buffers stay, since hold buffers look like removable ones to setup repair.
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+# Setup is repaired to a margin of 15 ps: in run r11 the worst path lost
+# 16.6 ps between here and the sign-off on extracted wires.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 
 # With both corners loaded, axi_clk takes the slow corner's latency at the
 # fast corner as well, which makes up hold misses on the register interface.

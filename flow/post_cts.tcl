@@ -46,7 +46,13 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 balance_update
 balance_summary built
-puts "clock_balance: [balance_isolate_gates 70.0] clock gates given a buffer of their own"
+
+# Far and slow gates get their own buffers, and slow buffers a larger size,
+# before balancing as well as after it. Done only afterwards, in a trial of
+# this flow, they left a pattern walker port register 55 ps early.
+puts "clock_balance: [balance_isolate_gates 60.0 30.0] clock gates given a buffer of their own"
+balance_update
+puts "clock_balance: [balance_upsize_slow 65.0 BUFx12f_ASAP7_75t_L 90.0] tree buffers upsized"
 balance_update
 
 # Delay chains that the tree builder put in front of late groups come out
@@ -64,7 +70,7 @@ set target [balance_percentile $::balance_all 0.5]
 puts [format "clock_balance: target %.1f ps" $target]
 # A BUFx4 of a chain adds about 28 ps. The second round takes back
 # buffers where the first overshot.
-foreach round {1 2} {
+proc post_cts_round {round target} {
   set added [balance_gates $target 28 1]
   balance_update
   incr added [balance_gates $target 28 2]
@@ -78,21 +84,41 @@ foreach round {1 2} {
   balance_update
   puts "clock_balance: round $round, $added buffers added, $removed removed"
 }
+post_cts_round 1 $target
+post_cts_round 2 $target
 balance_summary balanced
 
-# Leaf buffers that still give a slow edge after balancing are upsized
-# (run r10 left one gate at 69.5 ps at TT). 75 ps at the slow corner is
-# about 55 ps at TT on these wires.
-puts "clock_balance: [balance_upsize_slow 75.0 BUFx12f_ASAP7_75t_L] leaf buffers upsized"
-balance_update
-
 # A leaf that spans several units still gives its far gates a slow edge
-# once upsized (up to 91 ps at TT in a trial of this flow, the key store
-# gates 50 um from their leaf buffer), so each such gate gets a buffer
-# beside it, fed from the leaf's input net.
+# (up to 91 ps at TT in a trial of this flow, the key store gates 50 um
+# from their leaf buffer), so each such gate gets a buffer of its own beside
+# the leaf buffer, fed from the leaf's input net.
 puts "clock_balance: [balance_isolate_gates 60.0 30.0] clock gates given a buffer of their own after balancing"
 balance_update
+
+# Buffers that still give a slow edge are upsized (run r10 left one gate at
+# 69.5 ps at TT). 65 ps at the slow corner is about 48 ps at TT on these
+# wires. Routing added up to 15 ps at TT in run r11, which left three lane 1
+# registers at 66.1 ps after a limit of 75 here. Tree buffers whose inputs
+# see more than 90 ps get a stronger driver too: the key macros' buffers,
+# 75 um from their unit's leaf, saw 112 ps in a trial of this flow.
+puts "clock_balance: [balance_upsize_slow 65.0 BUFx12f_ASAP7_75t_L 90.0] tree buffers upsized"
+balance_update
+
+# The upsized buffers above several groups move them early (a pattern walker
+# port register to 62 ps before the mean in a trial of this flow), so one
+# more round of balancing follows.
+post_cts_round 3 $target
 balance_summary final
+
+# A port register more than 30 ps after the mean, or 40 ps before it, moves
+# to a clock net of its own domain nearby whose registers are near the mean.
+# The routed wires add up to 30 ps at the far ends of the tree, and the
+# limit is 58.8 ps. In run r11 the pattern walker's ready register stayed at
+# the west end of the free tree, 104 ps late at the slow corner.
+source [file join [file dirname [info script]] eco_ports.tcl]
+eco_move_ports [eco_late_ports 30.0 40.0] 30.0 30.0
+balance_update
+balance_summary ports
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 

@@ -116,6 +116,34 @@ foreach item [lrange $slews 0 9] {
 }
 
 # ============================================================================
+# Clock buffer inputs
+# ============================================================================
+
+# A long net above the leaves shows here first, since no register sees it.
+set buffer_slews {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![balance_is_buffer $inst]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set slew [get_property [get_pins [$inst getName]/A] slew_max_rise]
+  if {$slew eq "" || abs($slew) > 1e6} continue
+  set driver [balance_driver $net]
+  set driver_name [expr {$driver eq "" ? "port" : [[$driver getInst] getName]}]
+  lappend buffer_slews [list $slew [$inst getName] $driver_name]
+}
+set buffer_slews [lsort -real -decreasing -index 0 $buffer_slews]
+set slow 0
+foreach item $buffer_slews {
+  if {[lindex $item 0] > $slew_limit} { incr slow }
+}
+puts [format "clock_report: clock buffer inputs %d, %d above %.0f ps" \
+  [llength $buffer_slews] $slow $slew_limit]
+foreach item [lrange $buffer_slews 0 4] {
+  lassign $item slew name driver
+  puts [format "  %7.1f ps  %s/A  driven by %s" $slew $name $driver]
+}
+
+# ============================================================================
 # Tree cells
 # ============================================================================
 
