@@ -192,6 +192,18 @@ report-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=9_timing_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE)
 
+# Clock arrivals, port register offsets and clock slews of CLOCK_DB at one
+# corner (slow, typ or fast). CLOCK_GRT=1 times it on its global routes,
+# CLOCK_SPEF on a SPEF.
+.PHONY: clock-report
+CLOCK_DB     ?= $(RESULTS)/4_cts.odb
+CLOCK_CORNER ?= slow
+CLOCK_LIBS    = $(if $(filter typ,$(CLOCK_CORNER)),TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
+clock-report:
+	$(ORFS) CORNERS=$(CLOCK_CORNER) $(CLOCK_LIBS) CLOCK_DB=$(abspath $(CLOCK_DB)) \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=9_clock_report_$(CLOCK_CORNER)
+
 .PHONY: check-floorplan-only
 check-floorplan-only:
 	$(call RUN,scripts/check_floorplan.tcl,3_9_check_floorplan_case)

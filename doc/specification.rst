@@ -759,8 +759,9 @@ buffer of its own where one leaf would drive it across a lane.
 
 The tree is built in the steps listed below, by ``flow/pre_cts.tcl``,
 ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``,
-``flow/slow_repair.tcl``, ``flow/grt_repair.tcl``, ``flow/eco_repair.tcl``
-and ``flow/eco_ports.tcl``, around the flow's tree builder.
+``flow/slow_repair.tcl``, ``flow/shift_hold.tcl``, ``flow/grt_repair.tcl``,
+``flow/eco_repair.tcl`` and ``flow/eco_ports.tcl``, around the flow's tree
+builder.
 
 ======  =====================================================================
 Step    Action
@@ -778,21 +779,30 @@ Step    Action
         get a buffer beside them, driven from the nearest clock net below the
         same gate.
 4       The tree builder's delay buffers that drive a single buffer within
-        20 um become RVT BUFx4, and the others keep their size. Gates whose
-        clock pin sees more than 70 ps of slew at the slow corner get a
-        buffer of their own. Delay chains that feed only late groups are
-        removed against the median, and early groups get chains of RVT
-        BUFx4 up to the median: at the gate's clock pin for a gate, and in
-        front of the leaf buffer for a leaf.
-5       Leaf buffers that still give more than 75 ps of slew at the slow
-        corner become LVT BUFx12f. Gates more than 30 um from their leaf
-        buffer, or with more than 60 ps of slew at the slow corner, get a
-        buffer of their own beside them. Scan chains are reordered by clock
-        leaf, and setup is repaired.
+        20 um become RVT BUFx4, and the others keep their size. Gates more
+        than 30 um from their leaf buffer, or whose clock pin sees more than
+        60 ps of slew at the slow corner, get a buffer of their own beside
+        the leaf buffer, fed from the leaf's input net. Tree buffers that
+        give more than 65 ps at a register, gate or macro clock pin, or more
+        than 90 ps at the input of another tree buffer, become LVT BUFx12f.
+        Delay chains that feed only late groups are removed against the
+        median, and early groups get chains of RVT BUFx4 up to the median:
+        at the gate's clock pin for a gate, in front of the leaf buffer for
+        a leaf, and at the clock pin for a macro. Two rounds of this
+        balancing follow.
+5       The buffering and upsizing of step 4 are repeated and a third round
+        of balancing follows. Port registers more than 30 ps after the mean
+        arrival at the slow corner, or more than 40 ps before it, move to the
+        nearest clock net within 30 um in their own gate domain whose
+        registers are clocked within 15 ps of the mean. Scan chains are
+        reordered by clock leaf, and setup is repaired.
 6       Hold is repaired in a session of the fast corner alone, then setup
-        and hold in a session of the slow corner alone.
-7       After global routing, setup and hold are repaired on global-route
-        parasitics with ``axi_clk``'s paths left out of hold repair.
+        and hold in a session of the slow corner alone. A third session
+        repairs the hold of input port paths in mode ``shift``, with both
+        corners loaded, since that mode has a single clock.
+7       After global routing, slew and capacitance are repaired, then setup
+        to a margin of 15 ps and hold on global-route parasitics, with
+        ``axi_clk``'s paths left out of hold repair.
 8       On the routed database, when the ECO stage is enabled
         (``ECO_CORNERS``), in a session of the fast corner alone,
         clock buffers that give more than 50 ps of slew become LVT BUFx16f,
@@ -815,23 +825,25 @@ On the tree builder's macro tree they were clocked 100 to 300 ps earlier than
 the registers that take their read data, which left a hold miss on every
 read-data bit of the key macros.
 
-The tree of run r11 at each corner, with wires estimated after the tree step,
+The tree of run r13 at each corner, with wires estimated after the tree step,
 is listed below.
 
 =======  ==========  ==========  ==========  ==============  ===============
 Corner   Median      5% to 95%   Mean        Port registers  Clock pins
          (ps)        (ps)        (ps)        from the mean   above 60 ps
 =======  ==========  ==========  ==========  ==============  ===============
-SS       537         484 to 585  538         104.3 ps        0
-TT       390         348 to 424  391         65.0 ps         0
-FF       306         271 to 337  307         42.8 ps         0
+SS       535         512 to 579  539         +43.2 ps        4 (1)
+TT       390         372 to 423  395         -31.2 ps        0
+FF       309         292 to 336  313         -30.7 ps        0
 =======  ==========  ==========  ==========  ==============  ===============
 
-The one port register beyond the limit on estimated wires is the pattern
-walker's ready register at the far west end of the free tree. On routed
-wires the tree is slower than estimated, because the buffers of step 5 for
-the key store and operand gates hang on one delay buffer's net, which runs
-268 um across the lane. The routed figures are in the sign-off run.
+(1) The clock pins of the four key macros, at 77 to 78 ps. Every register's
+clock pin is within 60 ps at each corner.
+
+In run r11 the buffers of step 5 stood at their gates and were fed from the
+leaf's input net, so the net of one delay buffer above the key store and
+operand gates ran 268 um across the lane once routed. The buffers now stand
+beside the leaf buffer. The routed figures are in the sign-off run.
 
 
 8 Power

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Run in a flow session with one corner loaded (make clock-report). CLOCK_DB
-# names the database, CLOCK_SPEF its parasitics; without them wires are
-# estimated from placement.
+# names the database, CLOCK_SPEF its parasitics; CLOCK_GRT=1 takes them from
+# the global routes in the database; otherwise wires are estimated from
+# placement.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -19,6 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+} elseif {[info exists ::env(CLOCK_GRT)] && $::env(CLOCK_GRT) eq "1"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
