@@ -49,7 +49,7 @@ CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flo
                   flow/clock_balance.tcl flow/scan_reorder.tcl flow/post_cts.tcl \
                   flow/hold_repair.tcl flow/slow_repair.tcl flow/eco_ports.tcl \
                   flow/shift_hold.tcl constraints/shift.sdc
-ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl
+ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/grt_hold.tcl
 ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_repair.tcl \
                   flow/eco_extract.tcl flow/eco_ports.tcl flow/clock_balance.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
@@ -118,7 +118,9 @@ cts: place
 
 # The flow's own repair after global routing is replaced by
 # flow/grt_repair.tcl, which leaves axi_clk's paths out of hold repair
-# because both corners are loaded there (flow/hold_repair.tcl). The kit has no
+# because both corners are loaded there (flow/hold_repair.tcl). Those paths
+# are repaired in a session of the fast corner alone before detailed
+# routing (flow/grt_hold.tcl). The kit has no
 # antenna rules. The antenna repair after global routing ran for over 30
 # minutes with nothing to repair (runs/r06_first_full_pass.rst), and the one
 # after detailed routing would route the whole block again if it reported a
@@ -126,8 +128,10 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
 	  $(ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
-	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_repair.tcl \
-	    SKIP_ANTENNA_REPAIR_POST_DRT=1 do-route)
+	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_repair.tcl do-5_1_grt && \
+	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold && \
+	  $(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Hold at the fast corner, then setup and hold at the slow one, each in a
 # session of its own on parasitics extracted in the session before, with the

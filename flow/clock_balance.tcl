@@ -510,6 +510,58 @@ proc balance_reattach_far {max_distance} {
   return $added
 }
 
+# A clock net whose far loads lie more than max_distance from its driver
+# gets a BUFx12f halfway to them, which takes those loads over. The tree
+# step estimates such nets on straight M5 wires, while the routes climb over
+# the macros and detour: in run r13 the key macros' buffers, 110 to 145 um
+# from their leaf, saw 100 ps on the estimate and 276 ps on the global
+# routes, and the operand entry registers behind two such nets stood 134 ps
+# after the mean once routed. Shorter nets keep the estimate close to the
+# routed delay, so the balancing that follows sees the delays that stay.
+proc balance_split_long {max_distance} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set limit  [expr {$max_distance * [$block getDbUnitsPerMicron]}]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![balance_is_buffer [$driver getInst]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {[llength $far] == 0} continue
+    set x [expr {($dx + $sum_x / [llength $far]) / 2}]
+    set y [expr {($dy + $sum_y / [llength $far]) / 2}]
+    set buffer [odb::dbInst_create $block $master "clksplit_[incr ::balance_serial]"]
+    set out_net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $out_net setSigType CLOCK
+    foreach iterm $far {
+      balance_move_load $iterm $out_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
 proc balance_nearest {items x y limit} {
   set best ""
   set best_distance $limit

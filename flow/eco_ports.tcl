@@ -91,6 +91,9 @@ proc eco_move_ports {late limit radius} {
     lappend candidates [list $net [$driver getInst] $domain]
   }
 
+  # Each net takes at most four moved registers. In a trial of this flow
+  # with a deeper tree, 101 broadcast registers moved onto two leaf nets.
+  set taken [dict create]
   set changed {}
   foreach register $late {
     set clock_pin [$register findITerm CLK]
@@ -101,6 +104,7 @@ proc eco_move_ports {late limit radius} {
     foreach candidate $candidates {
       lassign $candidate net driver net_domain
       if {$net_domain ne $domain || $net eq [$clock_pin getNet]} continue
+      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
       lassign [$driver getLocation] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$distance < $best_distance} {
@@ -114,6 +118,7 @@ proc eco_move_ports {late limit radius} {
     }
     puts "eco_ports: [$register getName] moved to [$best getName]"
     lappend changed [$clock_pin getNet] $best
+    dict incr taken [$best getName]
     balance_move_load $clock_pin $best
 
     set removed 0

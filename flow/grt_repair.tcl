@@ -8,8 +8,19 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Slew and capacitance first, as in the flow's own repair that this script
-# replaces. Without it run r11 left 998 pins over the slew limit at SS.
+# replaces. Without it run r11 left 998 pins over the slew limit at SS. With
+# it and no margin run r13 still left 221, up to 146 ps over on the
+# extracted wires, so the limits are taken 20% tighter here.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 10
+
+# Repeaters are BUFx6f at most. Left free, the repair put 1,077 BUFx12f and
+# BUFx16f on the broadcast bus in run r13, which toggle with it in every
+# workload: 2.35 mW at idle, and the idle ratio went from 14.1% to 18.3%.
+set large_buffers [get_lib_cells {*/BUFx8_* */BUFx10_* */BUFx12* */BUFx16f_* */BUFx24_*}]
+set_dont_use $large_buffers
 repair_design_helper
+unset_dont_use $large_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -7,6 +7,12 @@ balance_port_buffer clk BUFx16f_ASAP7_75t_R
 balance_connect_macros
 balance_reattach_far 40.0
 
+# Two passes, since a load more than twice the limit away is still far
+# from the first new buffer.
+foreach pass {1 2} {
+  puts "clock_balance: [balance_split_long 50.0] long clock nets split"
+}
+
 # The tree builder's delay buffers are as large as the rest of its tree,
 # and most of them sit above the gates, where they switch every cycle at
 # idle. One that drives a single buffer close by serves as an RVT BUFx4

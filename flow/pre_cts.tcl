@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pre_cts.tcl  Clock wire model and macro clock pins before the tree
+# pre_cts.tcl  Clock wire model, macro clock pins and input buffers
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -28,3 +28,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: $swapped clock gates swapped to ICGx4_ASAP7_75t_L"
+
+# Input port buffers go back beside their pins. The placer pulled the
+# broadcast inputs' buffers to the bank in the middle, 126 um from their
+# pins, so each port's driver drove that wire alone: 466 ps of slew at SS in
+# run r13. The buffer at the pin drives the wire instead, and repair after
+# the tree buffers it further.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match "BUF*" [[$buffer getMaster] getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  lassign [$buffer getLocation] bx by
+  if {abs($bx - $x) + abs($by - $y) < 20 * $dbu} continue
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "pre_cts: $moved input buffers moved beside their pins"

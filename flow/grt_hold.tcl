@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# grt_hold.tcl  Hold repair of axi_clk paths on global-route parasitics
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# The session after global routing loads both corners and leaves
+# axi_clk's paths out of hold repair (flow/grt_repair.tcl). Their last
+# repair was on placement estimates after the tree step, and in run r11
+# the register interface's scale to the operand entry registers then missed
+# hold by 77.5 ps at the fast corner once routed. Here the fast corner is
+# loaded alone, so only paths of axi_clk are repaired.
+set core_clock [get_clocks clk]
+set_false_path -hold -from $core_clock -to $core_clock
+repair_timing -hold -hold_margin 15 -max_buffer_percent 1 -skip_buffer_removal -verbose
+unset_path_exceptions -hold -from $core_clock -to $core_clock
+
+global_route -start_incremental
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_guides $::env(RESULTS_DIR)/route.guide
