@@ -133,3 +133,23 @@ the specification's uncertainty. Area is the core.
      - 0 (router); DRC passes
      - 41,025
      - ``r11_closure.rst``
+   * - r12
+     - 2cca8c2
+     - global route repair (stopped)
+     - -214.1 (before repair)
+     - not recorded
+     - -57.1 (hold repair stalled)
+     - 0 on every layer
+     - not run
+     - 41,025
+     - in ``r13_routed_clock.rst``
+   * - r13
+     - ad7efc6
+     - GDS and the whole sign-off run (SIGNOFF OPEN)
+     - -13.8 (SS, extracted)
+     - -62.3
+     - -111.8 (FF), -67.6 (SS)
+     - 0 on every layer
+     - 0 (router); DRC passes
+     - 41,025
+     - ``r13_routed_clock.rst``

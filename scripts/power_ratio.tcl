@@ -285,6 +285,10 @@ foreach {run file} $runs {
   }
 
   foreach group {broadcast clock ungated rest leakage macros} { dict set power $run $group 0.0 }
+  if {![info exists top_power]} {
+    set top_power [dict create]
+    set top_count [dict create]
+  }
   foreach unit [concat broadcast clock $units top] { dict set unit_power $run $unit 0.0 }
   foreach cell $cells {
     set name  [get_full_name $cell]
@@ -297,6 +301,12 @@ foreach {run file} $runs {
       dict set power $run leakage [expr {[dict get $power $run leakage] + $leakage}]
       set unit [dict get $unit_of $name]
       dict set unit_power $run $unit [expr {[dict get $unit_power $run $unit] + $internal + $switching}]
+      if {$unit eq "top"} {
+        set kind [regsub {[0-9_].*$} $name ""]
+        if {![dict exists $top_power $run $kind]} { dict set top_power $run $kind 0.0 }
+        dict set top_power $run $kind [expr {[dict get $top_power $run $kind] + $internal + $switching}]
+        if {$run eq [lindex $runs 0]} { dict incr top_count $kind }
+      }
     }
   }
   set cells_total 0.0

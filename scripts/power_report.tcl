@@ -104,6 +104,14 @@ if {$complete} {
   line "macros, specified: [join $macro_terms { + }], the same in every run"
   line ""
 
+  # top level cells by the name the flow gave them
+  line [format "%-40s" "top level by cell name"] [join [lmap run $names {format "%12s" $run}] ""]
+  foreach kind [lsort [dict keys $top_count]] {
+    line [format "%-40s" "  $kind ([dict get $top_count $kind] cells)"] \
+        {*}[lmap run $names {milliwatts [expr {[dict exists $top_power $run $kind] ? [dict get $top_power $run $kind] : 0.0}]}]
+  }
+  line ""
+
   set reference [dict get $power $full cells]
   foreach {run limit} [list $idle $idle_limit $half $half_limit] {
     set ratio [expr {100.0 * [dict get $power $run cells] / $reference}]

@@ -10,37 +10,37 @@ cycle. It is built flat in ASAP7 at 850 MHz with six SRAM macros. The
 specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r11, colored by unit](runs/images/r11_final.png)
+![Routed layout of run r13, colored by unit](runs/images/r13_final.png)
 
-Routed layout of run r11, colored by unit: lane 0 blue, lane 1 green, key
+Routed layout of run r13, colored by unit: lane 0 blue, lane 1 green, key
 macros and score macros dark grey, broadcast bank orange, operand input
 purple, pattern walker pink, scale stage red, normalizer yellow, normalize
 pass teal, output stage brown, clock cells black.
 
 ## Targets and results
 
-The figures below come from run r11 (flow and configuration of commit
-94628cd, RTL frozen at 55ddfe6) and its whole sign-off run in both modes
-(`SIGNOFF FAIL`, figures in [runs/signoff.csv](runs/signoff.csv)), unless
+The figures below come from run r13 (flow and configuration of commit
+ad7efc6, RTL frozen at 55ddfe6) and its whole sign-off run in both modes
+(`SIGNOFF OPEN`, figures in [runs/signoff.csv](runs/signoff.csv)), unless
 another source is named. The design is **not signed off**.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -18.1 ps (8 endpoints), output setup -27.6 ps (5 endpoints) | sign-off r11 |
-| Hold at SS, TT and FF | >= 0 | -21.3 ps at SS, -55.3 ps at TT, -77.5 ps at FF (52 endpoints) | sign-off r11 |
-| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 92.1 ps at SS (143 of 1,327 over), 71.6 ps at TT, 71.5 ps at FF | sign-off r11 |
-| Clock slew at TT | <= 60 ps | 66.1 ps on 3 pins | sign-off r11 |
-| Slew and capacitance | Liberty and SDC limits | 998 pins over 320 ps at SS (worst 632 ps), one pin 0.2 fF over | sign-off r11 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -13.8 ps (7 endpoints), output setup +99.3 ps | sign-off r13 |
+| Hold at SS, TT and FF | >= 0 | -67.6 ps at SS, -92.9 ps at TT, -111.8 ps at FF (55 endpoints, register interface to operand entry) | sign-off r13 |
+| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 134.3 ps at SS (14 of 1,327 over), 125.4 ps at TT, 120.5 ps at FF | sign-off r13 |
+| Clock slew at TT | <= 60 ps | 68.2 ps on 4 pins | sign-off r13 |
+| Slew and capacitance | Liberty and SDC limits | 221 pins over 320 ps at SS (worst 466 ps), capacitance within | sign-off r13 |
 | Throughput | >= 995 scores per 1,000 cycles | 1,000 | bench `test=full_load` |
 | Row end to first probability | <= 32 cycles | 30 worst (`test=lengths`) | bench |
-| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r11 `goals` |
-| Routing layers | signals M1 to M7 | M2 to M7, 0 router violations, DRC and LVS pass | sign-off r11 |
-| Static IR drop at full load | <= 2% per rail | VDD 1.88% (13.1 mV), VSS 0.87% | sign-off r11 |
-| SLVT share | <= 32% of cells | 0.4% (355 of 81,881) | own check, r11 |
-| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r11 |
-| Idle power / full load | <= 15% | 14.1% on the final netlist with its parasitics | own check, r11 |
-| Half load power / full load | <= 60% | 58.3% on the final netlist with its parasitics | own check, r11 |
-| Standard cells | about 50,000 (estimate) | 81,881 with `LANES` = 2 | own check, r11 |
+| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r13 `goals` |
+| Routing layers | signals M1 to M7 | M2 to M7, 0 router violations, DRC and LVS pass | sign-off r13 |
+| Static IR drop at full load | <= 2% per rail | VDD 1.12% (7.9 mV), VSS 0.99% | sign-off r13 |
+| SLVT share | <= 32% of cells | 0.5% (413 of 82,873) | own check, r13 |
+| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r13 |
+| Idle power / full load | <= 15% | 18.3% on the final netlist with its parasitics (r11: 14.1%) | own check, r13 |
+| Half load power / full load | <= 60% | 60.3% on the final netlist with its parasitics (r11: 58.3%) | own check, r13 |
+| Standard cells | about 50,000 (estimate) | 82,873 placed with `LANES` = 2 | sign-off r13 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
 
@@ -51,29 +51,30 @@ full RTL (frozen), the testbench (eleven runs, all passing), mutants and
 coverage in continuous integration, the four-state reset check, the
 constraints of both modes, the floorplan with its fixed outline, the power
 grid (IR drop within 2% on both rails), and the hand-off views of
-`make handoff`, each read back by its tool. In the sign-off run of r11,
-lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, sdc, constrained, exceptions and goals pass. Structure passes
-once the 22 reserved input bits are listed, which was checked with
-`signoff run --only structure` after the run. On r11's final netlist the
-scan flush passes through all 16 chains, the four-state reset check
-passes, and both power ratios are met.
+`make handoff`, each read back by its tool (built from run r11). In the
+sign-off run of r13, lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
+ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals
+pass. On r13's final netlist the scan flush passes through all 16 chains,
+the four-state reset check passes, and the cell and floorplan checks pass.
 
-Open: slack (setup -27.6 ps at SS, hold -77.5 ps at FF), clocks (port
-registers up to 92 ps from the mean, three clock pins at 66 ps) and
-electrical (slew on 998 pins at SS). The causes are in
-[runs/r11_closure.rst](runs/r11_closure.rst). The buffers that give the key
-store and operand gates their own clock hang on one delay buffer's net,
-which runs 268 um once routed and makes the operand entry registers late,
-and the repair after global routing repairs timing but not slew. The ECO
-stage that repaired hold to +5 ps at the fast corner stopped three times in
-its incremental detailed route (DRT-1231) and is off by default. Every
-open item stands in [signoff/pending](signoff/pending) with its figure.
+Open: slack (setup -13.8 ps at SS, hold -111.8 ps at FF on the register
+interface's paths into the operand entry registers), clocks (14 operand
+entry registers up to 134 ps from the mean, four clock pins at 68 ps),
+electrical (slew on 221 pins at SS), and both power ratios (18.3% at idle
+and 60.3% at half load, which passed in run r11). The causes are in
+[runs/r13_routed_clock.rst](runs/r13_routed_clock.rst). The tree step
+balances long clock nets on an estimate that the routed wires do not keep,
+the hold of `axi_clk`'s paths was last repaired before global routing, and
+the broadcast inputs' buffers sit 126 um from their pins. Every open item
+stands in [signoff/pending](signoff/pending) with its figure.
 
-The flow on main has two changes since r11 that no run has tested yet: the
-macro grid's halo of 0.5 um, which taps the VDD rail that held r11's worst
-drop, and slew and capacitance repair after global routing.
+The flow on main has changes since r13 that no routed run has tested yet:
+clock nets longer than 50 um are split before balancing, input buffers
+stand at their pins, the hold of `axi_clk`'s paths is repaired after
+global routing at the fast corner alone, and slew is repaired to a 20%
+margin. The ECO stage that repaired hold at the fast corner in run r11
+stopped in its incremental detailed route (DRT-1231) and is off by default.
 
 The RTL is frozen at commit 55ddfe6 (specification section 10). A later RTL
 change needs a reason from a report, a review finding or a failing test.
