@@ -760,8 +760,9 @@ buffer of its own where one leaf would drive it across a lane.
 The tree is built in the steps listed below, by ``flow/pre_cts.tcl``,
 ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``,
 ``flow/slow_repair.tcl``, ``flow/shift_hold.tcl``, ``flow/grt_repair.tcl``,
-``flow/eco_repair.tcl`` and ``flow/eco_ports.tcl``, around the flow's tree
-builder.
+``flow/grt_hold.tcl``, ``flow/eco_repair.tcl`` and ``flow/eco_ports.tcl``,
+around the flow's tree builder. Before the tree, the input ports' buffers
+are moved beside their pins (``flow/pre_cts.tcl``).
 
 ======  =====================================================================
 Step    Action
@@ -777,7 +778,8 @@ Step    Action
         clock pin gets a buffer of its own at the pin, on the free clock net
         of its unit's gate. Registers more than 40 um from their leaf buffer
         get a buffer beside them, driven from the nearest clock net below the
-        same gate.
+        same gate. Where a clock net's loads lie more than 50 um from its
+        driver, a BUFx12f halfway takes those loads over, in two passes.
 4       The tree builder's delay buffers that drive a single buffer within
         20 um become RVT BUFx4, and the others keep their size. Gates more
         than 30 um from their leaf buffer, or whose clock pin sees more than
@@ -794,15 +796,18 @@ Step    Action
         of balancing follows. Port registers more than 30 ps after the mean
         arrival at the slow corner, or more than 40 ps before it, move to the
         nearest clock net within 30 um in their own gate domain whose
-        registers are clocked within 15 ps of the mean. Scan chains are
-        reordered by clock leaf, and setup is repaired.
+        registers are clocked within 15 ps of the mean, at most four to a
+        net. Scan chains are reordered by clock leaf, and setup is
+        repaired.
 6       Hold is repaired in a session of the fast corner alone, then setup
         and hold in a session of the slow corner alone. A third session
         repairs the hold of input port paths in mode ``shift``, with both
         corners loaded, since that mode has a single clock.
-7       After global routing, slew and capacitance are repaired, then setup
-        to a margin of 15 ps and hold on global-route parasitics, with
-        ``axi_clk``'s paths left out of hold repair.
+7       After global routing, slew and capacitance are repaired to a 20%
+        margin with BUFx6f and smaller, then setup to a margin of 15 ps and
+        hold on global-route parasitics, with ``axi_clk``'s paths left out
+        of hold repair. A session of the fast corner alone then repairs the
+        hold of ``axi_clk``'s paths on the same parasitics.
 8       On the routed database, when the ECO stage is enabled
         (``ECO_CORNERS``), in a session of the fast corner alone,
         clock buffers that give more than 50 ps of slew become LVT BUFx16f,
@@ -843,7 +848,11 @@ clock pin is within 60 ps at each corner.
 In run r11 the buffers of step 5 stood at their gates and were fed from the
 leaf's input net, so the net of one delay buffer above the key store and
 operand gates ran 268 um across the lane once routed. The buffers now stand
-beside the leaf buffer. The routed figures are in the sign-off run.
+beside the leaf buffer. On run r13's routed wires 14 operand entry registers
+stood up to 134 ps after the mean, behind nets of 58 to 145 um that the
+estimate of the tree step took as straight M5 wires, which is why long
+clock nets are now split before balancing. The routed figures are in the
+sign-off run.
 
 
 8 Power
