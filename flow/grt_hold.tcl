@@ -20,11 +20,13 @@ report_tns -min -digits 1
 # repair was on placement estimates after the tree step, and in run r11
 # the register interface's scale to the operand entry registers then missed
 # hold by 77.5 ps at the fast corner once routed. Here the fast corner is
-# loaded alone, so only paths of axi_clk are repaired.
-set core_clock [get_clocks clk]
-set_false_path -hold -from $core_clock -to $core_clock
+# loaded alone, and every path but those between clk's own registers is
+# repaired: in a trial of this flow the broadcast inputs' paths, met with
+# both corners loaded, came out 10 ps short with the fast corner alone.
+set core_registers [all_registers -clock clk -clock_pins]
+set_false_path -hold -from $core_registers
 repair_timing -hold -hold_margin 15 -max_buffer_percent 1 -skip_buffer_removal -verbose
-unset_path_exceptions -hold -from $core_clock -to $core_clock
+unset_path_exceptions -hold -from $core_registers
 
 global_route -start_incremental
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -129,6 +129,28 @@ port registers outside its window and moved 101 operand entry registers
 onto two leaf nets. The trial was dropped, and the port pass is to take at
 most four registers a net.
 
+A third trial (build r14) ran the tree step of commit 23b5ff1 and its
+global route with the repair after it. The tree step split 55 clock nets
+longer than 50 um and moved 647 input buffers beside their pins. On the
+global routes the port registers came out within +72.9 ps of the mean at
+SS (r13: +149.3 ps), with 55 beyond 58.8 ps (r13: 152), and 188 tree buffer
+inputs above 60 ps (r13: 299). The slowest nets left are on the free tree
+(``clkbuf_4_11__f_clk_regs`` to a new buffer, 236 ps at its input) and in
+lane 0's product tree. Setup after the repair was +13.2 ps. The hold
+session of the fast corner alone met its margin on every path of
+``axi_clk`` (from -105.4 ps, 263 buffers) but left the broadcast inputs'
+paths at -10.1 ps, which the session with both corners had met, so it now
+repairs input port paths as well. That session's process ended after its
+last report without writing its database, for a reason not found, so r14
+has no database after it.
+
+::
+
+   clock_report: slow, 8567 registers
+   clock_report: arrival min 580.9 p5 616.2 p50 658.9 p95 762.7 max 877.7 mean 669.1 ps
+   clock_report: port registers 1350, 55 beyond 58.8 ps of the mean, worst +72.9 ps at u_operand_input/entry1_data[217]$_DFF_P_
+   clock_report: clock buffer inputs 1870, 188 above 60 ps
+
 Detailed route
 ==============
 
