@@ -153,3 +153,13 @@ the specification's uncertainty. Area is the core.
      - 0 (router); DRC passes
      - 41,025
      - ``r13_routed_clock.rst``
+   * - r14
+     - 23b5ff1
+     - global route (trials of the tree step)
+     - +13.2 (after repair)
+     - 0
+     - -10.1 (FF alone)
+     - 0 on every layer
+     - not run
+     - 41,025
+     - in ``r13_routed_clock.rst``
