@@ -73,7 +73,10 @@ The flow on main has changes since r13 that no routed run has tested yet:
 clock nets longer than 50 um are split before balancing, input buffers
 stand at their pins, the hold of `axi_clk`'s paths is repaired after
 global routing at the fast corner alone, and slew is repaired to a 20%
-margin. The ECO stage that repaired hold at the fast corner in run r11
+margin. A trial of the tree changes through global routing (r14) put the
+port registers within +72.9 ps of the mean at SS on global-route wires,
+against +149.3 ps for r13, so the clocks class needs more than this step.
+The ECO stage that repaired hold at the fast corner in run r11
 stopped in its incremental detailed route (DRT-1231) and is off by default.
 
 The RTL is frozen at commit 55ddfe6 (specification section 10). A later RTL
