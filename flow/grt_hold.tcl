@@ -23,7 +23,20 @@ report_tns -min -digits 1
 # loaded alone, and every path but those between clk's own registers is
 # repaired: in a trial of this flow the broadcast inputs' paths, met with
 # both corners loaded, came out 10 ps short with the fast corner alone.
-set core_registers [all_registers -clock clk -clock_pins]
+# all_registers -clock clk also returns the registers behind the axi_clk
+# gate, so those are taken out by name.
+set axi_registers [dict create]
+foreach cell [all_registers -clock axi_clk -cells] {
+  dict set axi_registers [get_full_name $cell] 1
+}
+set core_registers {}
+foreach cell [all_registers -cells] {
+  if {![dict exists $axi_registers [get_full_name $cell]]} {
+    lappend core_registers $cell
+  }
+}
+puts "grt_hold: [dict size $axi_registers] registers on axi_clk, [llength $core_registers] on clk"
+set core_registers [get_pins -of_objects $core_registers -filter "name == CLK"]
 set_false_path -hold -from $core_registers
 repair_timing -hold -hold_margin 15 -max_buffer_percent 1 -skip_buffer_removal -verbose
 unset_path_exceptions -hold -from $core_registers

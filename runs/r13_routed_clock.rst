@@ -144,6 +144,16 @@ repairs input port paths as well. That session's process ended after its
 last report without writing its database, for a reason not found, so r14
 has no database after it.
 
+The first version of that change named clk's registers with
+``all_registers -clock clk``, which also returns the registers behind the
+``axi_clk`` gate, so on a second global route of the same tree with the
+smaller repeaters (build r15: 1,522 repeaters in 868 nets) it left the
+register interface's paths at -106.1 ps. With those registers taken out by
+name, the session on r15's database met its margin on every ``axi_clk``
+path (300 buffers). Paths between clk's registers stay at up to -33.9 ps at
+the fast corner alone there, on scan inputs of the operand input that the
+session with both corners also failed to repair.
+
 ::
 
    clock_report: slow, 8567 registers
