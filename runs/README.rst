@@ -163,3 +163,13 @@ the specification's uncertainty. Area is the core.
      - not run
      - 41,025
      - in ``r13_routed_clock.rst``
+   * - r15
+     - 23b5ff1
+     - global route (trial of the smaller repeaters)
+     - +13.2 (after repair)
+     - 0
+     - -33.9 (FF alone, after the fixed hold session)
+     - 0 on every layer
+     - not run
+     - 41,025
+     - in ``r13_routed_clock.rst``
