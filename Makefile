@@ -49,7 +49,8 @@ CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flo
                   flow/clock_balance.tcl flow/scan_reorder.tcl flow/post_cts.tcl \
                   flow/hold_repair.tcl flow/slow_repair.tcl flow/eco_ports.tcl \
                   flow/shift_hold.tcl constraints/shift.sdc
-ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/grt_hold.tcl
+ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/grt_hold.tcl \
+                  flow/grt_clock.tcl flow/clock_balance.tcl flow/eco_ports.tcl
 ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_repair.tcl \
                   flow/eco_extract.tcl flow/eco_ports.tcl flow/clock_balance.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
@@ -117,7 +118,8 @@ cts: place
 	    run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_4_shift)
 
 # The flow's own repair after global routing is replaced by
-# flow/grt_repair.tcl, which leaves axi_clk's paths out of hold repair
+# flow/grt_repair.tcl. It first balances the clock tree again on the global
+# routes (flow/grt_clock.tcl), and it leaves axi_clk's paths out of hold repair
 # because both corners are loaded there (flow/hold_repair.tcl). Those paths
 # are repaired in a session of the fast corner alone before detailed
 # routing (flow/grt_hold.tcl). The kit has no

@@ -2,7 +2,8 @@
 # grt_repair.tcl  Setup and hold repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
+source [file join [file dirname [info script]] grt_clock.tcl]
+
 puts "grt_repair: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

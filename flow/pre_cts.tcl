@@ -29,14 +29,118 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: $swapped clock gates swapped to ICGx4_ASAP7_75t_L"
 
+# In groups that hold port registers, registers far from the rest of their
+# gate's group move to within 40 um of its median. The tree builder puts a
+# gate at the centre of its registers' bounding box and builds its tree
+# from there. The operand port's entry gates each clock 267 registers along
+# the west edge and 25 scale and length registers beside the register
+# interface, 190 um away, so the gates stood at x = 103 um and their trees
+# crossed the block: the entry registers came out 87 ps after the mean at
+# the slow corner on global routes, against 58.8 allowed (run r16 trial).
+# Only a few registers of a group move, and their data wires grow by that
+# distance instead. Groups without port registers keep their placement,
+# which the lanes' timing depends on.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(rst_n|axi_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_pins [get_pins -quiet [get_fanout -from $data_inputs -endpoints_only -flat]]
+lappend port_pins {*}[get_pins -quiet [get_fanin -to $data_outputs -startpoints_only -flat]]
+set port_registers [dict create]
+foreach pin $port_pins {
+  dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+}
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![balance_is_gate $inst]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set holds_ports 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+      set holds_ports 1
+      break
+    }
+  }
+  if {!$holds_ports} continue
+  set xs {}
+  set ys {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend loads [$iterm getInst]
+  }
+  if {[llength $loads] < 10} continue
+  set mx [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set my [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  set far {}
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$distance > 80 * $dbu && [balance_is_register $load]} {
+      lappend far [list $load $x $y $distance]
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] > 0.15 * [llength $loads]} continue
+  foreach item $far {
+    lassign $item load x y distance
+    set scale [expr {40.0 * $dbu / $distance}]
+    $load setLocation [expr {int($mx + ($x - $mx) * $scale)}] [expr {int($my + ($y - $my) * $scale)}]
+  }
+  puts "pre_cts: [llength $far] of [llength $loads] registers of [$inst getName] moved toward their group"
+  incr pulled [llength $far]
+}
+puts "pre_cts: $pulled registers moved toward their gate's group"
+
+# Clock gates then go to the middle of their registers, where the tree
+# builder starts their trees, so the enable net rather than the clock
+# crosses any distance between the gate's logic and its registers.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![balance_is_gate $inst]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} continue
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] gx gy
+  if {abs($gx - $x) + abs($gy - $y) < 30 * $dbu} continue
+  puts [format "pre_cts: %s moved %.1f um to its %d loads" [$inst getName] \
+          [expr {(abs($gx - $x) + abs($gy - $y)) / double($dbu)}] $count]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "pre_cts: $moved clock gates moved to their registers"
+
 # Input port buffers go back beside their pins. The placer pulled the
 # broadcast inputs' buffers to the bank in the middle, 126 um from their
 # pins, so each port's driver drove that wire alone: 466 ps of slew at SS in
 # run r13. The buffer at the pin drives the wire instead, and repair after
 # the tree buffers it further.
-set block [ord::get_db_block]
 set core  [$block getCoreArea]
-set dbu   [$block getDbUnitsPerMicron]
 set moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
@@ -55,3 +159,84 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "pre_cts: $moved input buffers moved beside their pins"
+
+# Long port wires get one BUFx6f at each end. The broadcast wires run about
+# 130 um between the pins and the register bank in the middle. BUFx2 input
+# buffers gave them 264 ps of slew, and the repair after global routing put
+# two BUFx6f repeaters on most of them, placed in the channels between the
+# macros, which drew the routes out to 250 um (run r15). Repeaters and
+# detours made 3.3 mW at idle, where the bus runs at 50% valid. A BUFx6f
+# drives the straight route over the macros alone.
+set port_driver [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set limit [expr {50 * $dbu}]
+set strengthened 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![balance_is_buffer $buffer]} continue
+  set wire [[$buffer findITerm Y] getNet]
+  if {$wire eq "NULL"} continue
+  lassign [$buffer getLocation] bx by
+  set far 0
+  foreach iterm [$wire getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $bx) + abs($y - $by) > $limit} { set far 1 }
+  }
+  if {!$far} continue
+  $buffer swapMaster $port_driver
+  incr strengthened
+}
+puts "pre_cts: $strengthened input buffers driving long wires swapped to BUFx6f"
+
+# On the output side every buffer between the driving logic and the pin
+# comes out, and the pin's own buffer moves beside that logic.
+set shortened 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set chain {}
+  set single 1
+  while {1} {
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![balance_is_buffer [$driver getInst]]} break
+    if {[llength $chain] > 0 && [llength [$net getITerms]] != 2} {
+      set single 0
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {!$single || [llength $chain] == 0 || $driver eq ""} continue
+  set logic [$driver getInst]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [$logic getLocation] lx ly
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($px - $lx) + abs($py - $ly) < $limit} continue
+  set port_buffer [lindex $chain 0]
+  foreach inst [lrange $chain 1 end] {
+    set out_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+  if {[llength $chain] > 1} {
+    [$port_buffer findITerm A] connect $net
+  }
+  $port_buffer swapMaster $port_driver
+  $port_buffer setLocation $lx $ly
+  incr shortened
+}
+puts "pre_cts: $shortened output wires driven by one BUFx6f beside their logic"
+
+# The moved cells are legalized before the tree builder reads their
+# places. Two registers left on one spot lost their clock in it: a trial of
+# this flow left entry1_scale[1] with no clock net after the tree step.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement

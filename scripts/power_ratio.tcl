@@ -107,7 +107,7 @@ while {[llength $pending]} {
       if {$behind_gate} { dict set gated $name 1 } else { dict set ungated $name 1 }
     } elseif {[is_gate $master] || [is_repeater $master]} {
       if {[is_gate $master] && [[$iterm getMTerm] getName] ne "CLK"} { continue }
-      dict set clock_cells $name 1
+      dict set clock_cells $name $behind_gate
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend pending [list [$out getNet] [expr {$behind_gate || [is_gate $master]}]]
@@ -288,6 +288,8 @@ foreach {run file} $runs {
   if {![info exists top_power]} {
     set top_power [dict create]
     set top_count [dict create]
+    set clock_power [dict create]
+    set clock_count [dict create]
   }
   foreach unit [concat broadcast clock $units top] { dict set unit_power $run $unit 0.0 }
   foreach cell $cells {
@@ -301,6 +303,19 @@ foreach {run file} $runs {
       dict set power $run leakage [expr {[dict get $power $run leakage] + $leakage}]
       set unit [dict get $unit_of $name]
       dict set unit_power $run $unit [expr {[dict get $unit_power $run $unit] + $internal + $switching}]
+      if {$group eq "clock"} {
+        set master [dict get $master_of $name]
+        if {[is_gate $master]} {
+          set part gates
+        } elseif {[dict get $clock_cells $name]} {
+          set part below
+        } else {
+          set part "above [regsub {_?[0-9].*$} $name {}]"
+        }
+        if {![dict exists $clock_power $run $part]} { dict set clock_power $run $part 0.0 }
+        dict set clock_power $run $part [expr {[dict get $clock_power $run $part] + $internal + $switching}]
+        if {$run eq [lindex $runs 0]} { dict incr clock_count $part }
+      }
       if {$unit eq "top"} {
         set kind [regsub {[0-9_].*$} $name ""]
         if {![dict exists $top_power $run $kind]} { dict set top_power $run $kind 0.0 }

@@ -104,6 +104,23 @@ if {$complete} {
   line "macros, specified: [join $macro_terms { + }], the same in every run"
   line ""
 
+  # Buffers above the gates switch in every workload, those below only
+  # while their gate is open.
+  line [format "%-40s" "clock network by position"] [join [lmap run $names {format "%12s" $run}] ""]
+  set parts {}
+  foreach part [lsort [dict keys $clock_count]] {
+    if {[string match "above *" $part]} {
+      lappend parts $part "  buffers above the gates, [lindex $part 1]"
+    }
+  }
+  lappend parts gates "  clock gates" below "  buffers below the gates"
+  foreach {part label} $parts {
+    set count [expr {[dict exists $clock_count $part] ? [dict get $clock_count $part] : 0}]
+    line [format "%-40s" "$label ($count cells)"] \
+        {*}[lmap run $names {milliwatts [expr {[dict exists $clock_power $run $part] ? [dict get $clock_power $run $part] : 0.0}]}]
+  }
+  line ""
+
   # top level cells by the name the flow gave them
   line [format "%-40s" "top level by cell name"] [join [lmap run $names {format "%12s" $run}] ""]
   foreach kind [lsort [dict keys $top_count]] {

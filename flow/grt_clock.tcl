@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# grt_clock.tcl  Clock balancing again on global-route parasitics
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] eco_ports.tcl]
+
+# The tree step names its buffers from 1 upwards
+set ::balance_serial 100000
+set ::balance_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend ::balance_macros [$inst getName]
+  }
+}
+
+# The tree step balances on wires estimated from placement. Routed clock
+# nets climb over the macros and detour. In run r14 the global routes put
+# lane 1's query registers about 100 ps after the mean at the slow corner,
+# and 55 port registers beyond the 58.8 ps allowed. Here every change is
+# routed before timing is updated, so the balancing sees routed wires.
+proc balance_update {} {
+  set start [clock seconds]
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  balance_groups
+  puts "grt_clock: timing updated in [expr {[clock seconds] - $start}] s"
+}
+
+global_route -start_incremental
+balance_update
+balance_summary routed
+eco_late_ports 58.8
+
+puts "grt_clock: [balance_upsize_slow 65.0 BUFx12f_ASAP7_75t_L 90.0] tree buffers upsized"
+balance_update
+
+set target [balance_percentile $::balance_all 0.5]
+puts [format "grt_clock: target %.1f ps" $target]
+foreach round {1 2} {
+  set removed [balance_trim $target 28]
+  incr removed [balance_trim_macros $target 28]
+  balance_update
+  set added [balance_gates $target 28 1]
+  balance_update
+  incr added [balance_gates $target 28 2]
+  balance_update
+  incr added [balance_leaves $target 28]
+  incr added [balance_macros $target 28]
+  balance_update
+  puts "grt_clock: round $round, $added buffers added, $removed removed"
+}
+balance_summary balanced
+
+eco_move_ports [eco_late_ports 30.0 40.0] 30.0 30.0
+balance_update
+balance_summary ports
+eco_late_ports 58.8
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
