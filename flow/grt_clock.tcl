@@ -19,9 +19,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # lane 1's query registers about 100 ps after the mean at the slow corner,
 # and 55 port registers beyond the 58.8 ps allowed. Here every change is
 # routed before timing is updated, so the balancing sees routed wires.
+# The incremental router may leave overflow around the new buffers between
+# steps, and run r17 stopped on it after the first round. It is let stand
+# there, and the whole block is routed again at the end.
 proc balance_update {} {
   set start [clock seconds]
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   global_route -start_incremental
   estimate_parasitics -global_routing
   balance_groups
@@ -61,5 +64,8 @@ eco_late_ports 58.8
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock.rpt
 estimate_parasitics -global_routing
+write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb
