@@ -117,9 +117,11 @@ cts: place
 	  $(ORFS) SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
 	    run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_4_shift)
 
-# The flow's own repair after global routing is replaced by
-# flow/grt_repair.tcl. It first balances the clock tree again on the global
-# routes (flow/grt_clock.tcl), and it leaves axi_clk's paths out of hold repair
+# The flow's own repair after global routing is replaced by a clock
+# balancing pass on the global routes (flow/grt_clock.tcl), in the flow's
+# session, and by flow/grt_repair.tcl in a session of its own: the resizer
+# stopped with EST-0104 when it followed the balancing in one session. The
+# repair leaves axi_clk's paths out of hold repair
 # because both corners are loaded there (flow/hold_repair.tcl). Those paths
 # are repaired in a session of the fast corner alone before detailed
 # routing (flow/grt_hold.tcl). The kit has no
@@ -130,7 +132,8 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
 	  $(ORFS) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
-	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_repair.tcl do-5_1_grt && \
+	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_clock.tcl do-5_1_grt && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair && \
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold && \
 	  $(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

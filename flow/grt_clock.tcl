@@ -19,14 +19,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 # lane 1's query registers about 100 ps after the mean at the slow corner,
 # and 55 port registers beyond the 58.8 ps allowed. Here every change is
 # routed before timing is updated, so the balancing sees routed wires.
-# The incremental router may leave overflow around the new buffers between
-# steps, and run r17 stopped on it after the first round. It is let stand
-# there, and the whole block is routed again at the end.
+# The incremental router may leave overflow around the new buffers, and
+# run r17 stopped on it after the first round. Its routes then give no
+# parasitics, so the whole block is routed again in that case, and once more
+# at the end.
 proc balance_update {} {
   set start [clock seconds]
   global_route -end_incremental -allow_congestion
+  if {[catch {estimate_parasitics -global_routing}]} {
+    puts "grt_clock: overflow after the incremental route, routing the block again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+    estimate_parasitics -global_routing
+  }
   global_route -start_incremental
-  estimate_parasitics -global_routing
   balance_groups
   puts "grt_clock: timing updated in [expr {[clock seconds] - $start}] s"
 }

@@ -2,7 +2,17 @@
 # grt_repair.tcl  Setup and hold repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] grt_clock.tcl]
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+estimate_parasitics -global_routing
 
 puts "grt_repair: before"
 report_worst_slack -max -digits 1
@@ -56,4 +66,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_guides $::env(RESULTS_DIR)/route.guide
