@@ -692,6 +692,15 @@ end of the lane channels on the vertical layers M3, M5 and M7. The control
 pins lie above the east region, over the register interface. Signals use M2 to
 M7, and M8 and M9 carry only power.
 
+Each broadcast bit is driven by one BUFx6f at each end, the input buffer at
+its west pin and the output buffer beside the register bank. A repeater is
+added only where the global route detours and the slew exceeds its limit,
+which in run r17 was 147 of the 513 input wires and none of the outputs.
+The bus toggles in every workload, so its drivers count fully in the idle
+power. Run r13 had BUFx2 input buffers beside the bank, and the
+repair after global routing added 1,333 repeaters of up to BUFx16f, which
+took 2.35 mW at idle.
+
 7.3 Power grid
 --------------
 
@@ -761,15 +770,19 @@ The tree is built in the steps listed below, by ``flow/pre_cts.tcl``,
 ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``,
 ``flow/slow_repair.tcl``, ``flow/shift_hold.tcl``, ``flow/grt_repair.tcl``,
 ``flow/grt_hold.tcl``, ``flow/eco_repair.tcl`` and ``flow/eco_ports.tcl``,
-around the flow's tree builder. Before the tree, the input ports' buffers
-are moved beside their pins (``flow/pre_cts.tcl``).
+around the flow's tree builder, and by ``flow/grt_clock.tcl`` after global
+routing.
 
 ======  =====================================================================
 Step    Action
 ======  =====================================================================
 1       The six SRAM clock pins are disconnected, clock wires are estimated
         on M5 (19 ohm/um) instead of the platform's 51 ohm/um, and the 67
-        clock gates become LVT ICGx4. The tree builder is given LVT BUFx4f,
+        clock gates become LVT ICGx4. In a gate's group that holds port
+        registers, registers more than 80 um from the group's median move
+        to 40 um from it, when they are at most 15% of the group. Every gate
+        more than 30 um from the mean place of its loads moves there, and
+        the moved cells are legalized. The tree builder is given LVT BUFx4f,
         BUFx8 and BUFx12f.
 2       The tree builder builds one tree for each clock net, gate outputs
         included, and balances the gated branches against the free one with
@@ -803,8 +816,11 @@ Step    Action
         and hold in a session of the slow corner alone. A third session
         repairs the hold of input port paths in mode ``shift``, with both
         corners loaded, since that mode has a single clock.
-7       After global routing, slew and capacitance are repaired to a 20%
-        margin with BUFx6f and smaller, then setup to a margin of 15 ps and
+7       After global routing, the upsizing and two rounds of the balancing
+        of step 4 and the port register pass of step 5 run again on
+        global-route parasitics, each change routed before timing is
+        updated, and the block is routed again. Slew and capacitance are
+        then repaired to a 20% margin with BUFx6f and smaller, then setup to a margin of 15 ps and
         hold on global-route parasitics, with ``axi_clk``'s paths left out
         of hold repair. A session of the fast corner alone then repairs the
         hold of ``axi_clk``'s paths on the same parasitics.
@@ -824,6 +840,16 @@ the fast corner too, which made up a hold miss of 244 ps on the register
 interface's read data. The flow reads ``constraints/flow.sdc``, the
 functional constraints without case analysis on ``scan_en`` and
 ``test_mode``, so that both nets are buffered and the shift paths repaired.
+
+The tree builder places each gate at the centre of its registers' bounding
+box and builds the gate's tree from there. The operand port's entry gates
+clock 267 registers along the west edge and 25 scale and length registers
+beside the register interface. Before step 1 moved those 25, the gates stood
+about 95 um from most of their registers, and on global routes the entry
+registers stood up to 139 ps after the mean at the slow corner (trial r16).
+Balancing on the placement estimate alone left 55 port registers beyond the
+limit on global routes in run r14, which is why step 7 balances again on
+them.
 
 The SRAMs are clocked with their capture registers and not with the gates.
 On the tree builder's macro tree they were clocked 100 to 300 ps earlier than
