@@ -173,3 +173,23 @@ the specification's uncertainty. Area is the core.
      - not run
      - 41,025
      - in ``r13_routed_clock.rst``
+   * - r16
+     - before 7d42f92
+     - global route (trial of the gate moves and the port drivers)
+     - -204.4 (before repair)
+     - not recorded
+     - not repaired
+     - 0 on every layer
+     - not run
+     - 41,025
+     - in ``r17_grt_clock.rst``
+   * - r17
+     - 3371f53
+     - GDS and the whole sign-off run (SIGNOFF OPEN)
+     - -34.3 (SS, extracted)
+     - -377.3
+     - -1.4 (FF), -59.7 (SS, mode shift)
+     - 0 on every layer
+     - 0 (router); DRC passes
+     - 41,025
+     - ``r17_grt_clock.rst``
