@@ -841,8 +841,8 @@ interface's read data. The flow reads ``constraints/flow.sdc``, the
 functional constraints without case analysis on ``scan_en`` and
 ``test_mode``, so that both nets are buffered and the shift paths repaired.
 
-The tree builder places each gate at the centre of its registers' bounding
-box and builds the gate's tree from there. The operand port's entry gates
+The tree step moves each gate to about the centre of its registers'
+bounding box and builds the gate's tree from there. The operand port's entry gates
 clock 267 registers along the west edge and 25 scale and length registers
 beside the register interface. Before step 1 moved those 25, the gates stood
 about 95 um from most of their registers, and on global routes the entry

@@ -25,10 +25,11 @@ x = 103.2 um after the tree step, while 267 of its 292 registers stand
 along the west edge at x = 3 to 10 um. Before the tree step the gates stood
 beside their registers (x = 10.3 um). The other 25 registers of each group,
 ``entry*_scale`` and ``entry*_length``, were placed beside the register
-interface at x = 191 to 203 um, y = 135 to 141 um. The tree builder puts a
-gate at the centre of its registers' bounding box and builds the gate's
-tree from there, so the tree crossed 100 um of the block to reach the west
-edge, with 5 levels below the gate:
+interface at x = 191 to 203 um, y = 135 to 141 um. The tree step moved
+each gate to about the centre of its registers' bounding box (x = 2 to
+203 um, y = 7 to 141 um) and built the gate's tree from there, so the tree
+crossed 100 um of the block to reach the west edge, with 5 levels below
+the gate:
 
 ::
 
@@ -44,9 +45,9 @@ first version) brought the median from 663.6 to 625.1 ps, but the entry
 groups have no delay buffers of their own to remove, and 237 port
 registers stayed beyond 58.8 ps, worst +87.1 ps. Trial r16, with every gate
 moved to the mean place of its loads before the tree builder but the far
-registers left in place, put the entry gates at x = 103 um again. On its global routes 157 port
-registers stood beyond the limit before the balancing, worst +139.0 ps, and
-the worst was +127.7 ps after it.
+registers left in place, put the entry gates at x = 103 um again. On its
+global routes 157 port registers stood beyond the limit before the
+balancing, worst +139.0 ps, and the worst was +127.7 ps after it.
 
 Fix
 ---
@@ -56,8 +57,8 @@ Fix
   of the group. This moved the 25 far registers of each entry gate.
 - Every gate more than 30 um from the mean place of its loads moves there
   (24 gates), and the moved cells are legalized before the tree builder.
-  Without the legalization two registers shared one spot, and the tree
-  builder left ``entry1_scale[1]`` without a clock net.
+  Without the legalization the tree builder left ``entry1_scale[1]``, one
+  of the moved registers, without a clock net.
 - After global routing the slow tree buffers are upsized, two rounds of
   balancing and the port register pass run again on global-route
   parasitics, and each change is routed before timing is updated
@@ -91,7 +92,8 @@ At TT the same database has 6 clock pins above 60 ps. Four are clock gates
 that moved to their registers and are now fed by their own buffer beside
 the leaf buffer over a long wire (the pattern walker's entry1 gate sees
 224.5 ps). The step 7 pass upsizes such buffers but does not split their
-nets, which is the next change.
+nets. The sign-off's clock slew check covers the 8,567 register clock pins,
+and one of them was over once routed.
 
 Broadcast bus and idle power
 ============================
@@ -101,8 +103,8 @@ Cause
 
 Run r13's idle ratio was 18.3%, and the repeaters on the broadcast bus took
 2.35 mW in every workload. The bench drives new random broadcast data in
-every cycle, so the input wires switch at half the clock rate in every
-workload, and the output wires at a quarter. Run r15's global route showed
+every cycle, so each input wire toggles in about half of the cycles in
+every workload, and each output wire in a quarter. Run r15's global route showed
 the structure of each bit:
 
 ::
@@ -114,7 +116,7 @@ the structure of each bit:
    bcast_out_data[100]  data_q[100] -> INVx2 -> place BUFx3 (175.6, 78.8) -> BUFx6f (136.6, 47.0)
                         -> BUFx16f (285.3, 79.1), nets of 54, 114 and 238 um
 
-The BUFx2 input buffers left up to 264 ps of slew at the bank. The repair
+The BUFx2 input buffers left 264 ps of slew at the bank on bit 3. The repair
 placed its repeaters in the channels between the macros, which drew the
 routes of a 124 um connection out to about 250 um, and each output bit
 carried three buffers up to BUFx16f.
@@ -148,8 +150,8 @@ The input buffers now drive the whole west half of the bus, which in r13
 was driven by the ports' own drivers up to the first repeater, so the
 input row grows while the repeater rows shrink. The clock network above the
 gates takes 1.07 mW in every workload (226 cells in trial r16), about a
-quarter of the idle figure, and the hold buffers at the broadcast inputs
-0.19 mW. These are the next causes to work on.
+quarter of the idle figure, and the hold buffers 0.19 mW. These are the
+next causes to work on.
 
 Flow faults met in this run
 ===========================
@@ -168,7 +170,8 @@ The route stage stopped three times before the flow of commit 3371f53:
 The third stop came after the balancing had finished and saved its
 database, so the route stage was continued from that database with the
 later sessions of commit 3371f53 run by hand in the same order as the
-Makefile.
+Makefile. The stage's input digest was then written as the Makefile writes
+it, so that the finish steps and the sign-off ran from this result.
 
 Global route
 ============
@@ -176,8 +179,9 @@ Global route
 Global routing ended with no overflow (943,974 um of wire after the
 balancing pass). On global-route parasitics with both corners loaded, setup
 started at -176.7 ps and hold at -185.7 ps. Slew repair found 365
-violations and inserted 553 buffers in 361 nets (r15: 1,522 in 868), 147 of
-them on the broadcast input wires whose routes detour. Setup repair
+violations and inserted 553 buffers in 361 nets (r15: 1,522 in 868). 147 of
+the 513 broadcast input wires, whose routes detour, got at least one of
+them. Setup repair
 inserted 51 buffers and left -3.6 ps. Hold repair, with ``axi_clk``'s paths
 left out, inserted 1,933 buffers. The session of the fast corner alone then
 found 16 endpoints, inserted 14 buffers and ended at +12.0 ps.
