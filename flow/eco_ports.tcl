@@ -28,19 +28,15 @@ proc eco_late_ports {limit {early_limit 1e9}} {
   set block [ord::get_db_block]
   set mean  [eco_mean_arrival]
 
-  # registers on port paths
+  # Registers on port paths, the scan chains' first and last flops among
+  # them, since the sign-off holds those to the same limit.
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(rst_n|axi_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+    if {![regexp {^(rst_n|axi_rst_n|scan_en|test_mode)$} [get_full_name $port]]} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set names [dict create]
   foreach pin [get_pins -quiet [get_fanout -from $inputs -endpoints_only -flat]] {
     dict set names [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1

@@ -21,8 +21,10 @@ report_worst_slack -min -digits 1
 # Slew and capacitance first, as in the flow's own repair that this script
 # replaces. Without it run r11 left 998 pins over the slew limit at SS. With
 # it and no margin run r13 still left 221, up to 146 ps over on the
-# extracted wires, so the limits are taken 20% tighter here.
-set ::env(SLEW_MARGIN) 20
+# extracted wires, so the limits are taken tighter here. At 20% run r18
+# left 12 pins over, most of them 245 to 254 ps here and 324 to 360 ps once
+# routed, so the margin is 30%.
+set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 10
 
 # Repeaters are BUFx6f at most. Left free, the repair put 1,077 BUFx12f and
@@ -38,9 +40,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Buffers stay, since hold buffers look like removable ones to setup repair.
-# Setup is repaired to a margin of 15 ps: in run r11 the worst path lost
-# 16.6 ps between here and the sign-off on extracted wires.
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+# Setup is repaired to a margin of 25 ps: the worst path lost 16.6 ps
+# between here and the sign-off on extracted wires in run r11, and 14.8 ps
+# in run r18 (+10.2 ps here, -4.6 ps at sign-off).
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 
 # With both corners loaded, axi_clk takes the slow corner's latency at the
 # fast corner as well, which makes up hold misses on the register interface.

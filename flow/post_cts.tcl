@@ -119,6 +119,10 @@ balance_update
 post_cts_round 3 $target
 balance_summary final
 
+# The chains are reordered before the port registers move, since their
+# first and last flops are port registers too.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # A port register more than 30 ps after the mean, or 40 ps before it, moves
 # to a clock net of its own domain nearby whose registers are near the mean.
 # The routed wires add up to 30 ps at the far ends of the tree, and the
@@ -128,8 +132,6 @@ source [file join [file dirname [info script]] eco_ports.tcl]
 eco_move_ports [eco_late_ports 30.0 40.0] 30.0 30.0
 balance_update
 balance_summary ports
-
-source [file join [file dirname [info script]] scan_reorder.tcl]
 
 detailed_placement
 estimate_parasitics -placement

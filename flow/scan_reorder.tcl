@@ -67,8 +67,45 @@ proc reorder_chain {block chain} {
     }
     lappend keyed [list [expr {double($total) / [llength $members]}] $members]
   }
+  set keyed [lsort -real -index 0 $keyed]
+
+  # The first and last flops are port registers, whose clock must stay
+  # within 58.8 ps of the mean. Run r18 ended chains on the free tree's west
+  # end and on key store 1's capture leaves, 118 and 65 ps after it, so the
+  # two leaves nearest the mean go to the ends.
+  set mean [balance_mean $::balance_all]
+  set nearness {}
+  set position 0
+  foreach item $keyed {
+    set arrivals {}
+    foreach member [lindex $item 1] {
+      set arrival [balance_arrival [lindex $member 1] CLK]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    set offset 1e9
+    if {[llength $arrivals] > 0} {
+      set offset [expr {abs([balance_mean $arrivals] - $mean)}]
+    }
+    lappend nearness [list $position $offset]
+    incr position
+  }
+  if {[llength $keyed] > 2} {
+    lassign [lsort -real -index 1 $nearness] first last
+    set first [lindex $first 0]
+    set last  [lindex $last 0]
+    set middle {}
+    for {set position 0} {$position < [llength $keyed]} {incr position} {
+      if {$position != $first && $position != $last} {
+        lappend middle [lindex $keyed $position]
+      }
+    }
+    set keyed [list [lindex $keyed $first] {*}$middle [lindex $keyed $last]]
+  }
+
   set ordered {}
-  foreach item [lsort -real -index 0 $keyed] {
+  foreach item $keyed {
     foreach member [lindex $item 1] {
       lappend ordered [lindex $member 1]
     }

@@ -55,18 +55,14 @@ puts [format "clock_report: arrival min %.1f p5 %.1f p50 %.1f p95 %.1f max %.1f 
 set port_registers [dict create]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![regexp {^(rst_n|axi_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]]} {
+  if {![regexp {^(rst_n|axi_rst_n|scan_en|test_mode)$} [get_full_name $port]]} {
     lappend inputs $port
   }
 }
 foreach pin [get_pins -quiet [get_fanout -from $inputs -endpoints_only -flat]] {
   dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
 }
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} { lappend outputs $port }
-}
-foreach pin [get_pins -quiet [get_fanin -to $outputs -startpoints_only -flat]] {
+foreach pin [get_pins -quiet [get_fanin -to [all_outputs] -startpoints_only -flat]] {
   dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
 }
 set over 0
