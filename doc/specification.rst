@@ -833,12 +833,14 @@ Step    Action
         a leaf, and at the clock pin for a macro. Two rounds of this
         balancing follow.
 5       The buffering and upsizing of step 4 are repeated and a third round
-        of balancing follows. Port registers more than 30 ps after the mean
+        of balancing follows. Scan chains are reordered by clock leaf, with
+        the two leaves nearest the mean arrival at the chain's ends, because
+        a chain's first and last flops are port registers. Port registers,
+        those of the scan ports among them, more than 30 ps after the mean
         arrival at the slow corner, or more than 40 ps before it, move to the
         nearest clock net within 30 um in their own gate domain whose
         registers are clocked within 15 ps of the mean, at most four to a
-        net. Scan chains are reordered by clock leaf, and setup is
-        repaired.
+        net. Setup is then repaired.
 6       Hold is repaired in a session of the fast corner alone, then setup
         and hold in a session of the slow corner alone. A third session
         repairs the hold of input port paths in mode ``shift``, with both
@@ -852,7 +854,7 @@ Step    Action
         of step 4 and the port register pass of step 5 run again on
         global-route parasitics, each change routed before timing is
         updated, and the block is routed again. Slew and capacitance are
-        then repaired to a 20% margin with BUFx6f and smaller, then setup to a margin of 15 ps and
+        then repaired to a 30% margin with BUFx6f and smaller, then setup to a margin of 25 ps and
         hold on global-route parasitics, with ``axi_clk``'s paths left out
         of hold repair. A session of the fast corner alone then repairs the
         hold of ``axi_clk``'s paths on the same parasitics, and a session in
