@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # A port register clocked more than limit after the mean arrival, or more
 # than early_limit before it, moves to the nearest clock net within radius
 # um that lies in its own gate domain and whose registers are clocked within
-# half the limit of the mean. The
+# half the limit of the mean, or else within the limit. The
 # pattern walker's ready register sat at the far end of the free tree's
 # west branch in run r11, 104 ps after the mean at the slow corner, with a
 # net of the same domain at the mean 8 um away.
@@ -83,8 +83,9 @@ proc eco_move_ports {late limit radius} {
       }
     }
     if {[llength $values] == 0} continue
-    if {abs([balance_percentile $values 0.5] - $mean) > $limit / 2.0} continue
-    lappend candidates [list $net [$driver getInst] $domain]
+    set offset [expr {abs([balance_percentile $values 0.5] - $mean)}]
+    if {$offset > $limit} continue
+    lappend candidates [list $net [$driver getInst] $domain $offset]
   }
 
   # Each net takes at most four moved registers. In a trial of this flow
@@ -95,18 +96,26 @@ proc eco_move_ports {late limit radius} {
     set clock_pin [$register findITerm CLK]
     set domain [balance_gate_above $clock_pin]
     lassign [$register getLocation] x y
+    # Nets within half the limit of the mean first, then within the limit.
+    # In run r19's global route the one net within reach of the pattern
+    # walker's ready register had drifted 16 ps from the mean, and the
+    # register stayed 137 ps late.
     set best ""
-    set best_distance $reach
-    foreach candidate $candidates {
-      lassign $candidate net driver net_domain
-      if {$net_domain ne $domain || $net eq [$clock_pin getNet]} continue
-      if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
-      lassign [$driver getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    foreach bound [list [expr {$limit / 2.0}] $limit] {
+      set best_distance $reach
+      foreach candidate $candidates {
+        lassign $candidate net driver net_domain offset
+        if {$offset > $bound} continue
+        if {$net_domain ne $domain || $net eq [$clock_pin getNet]} continue
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} {
       puts "eco_ports: [$register getName] has no net within $radius um"

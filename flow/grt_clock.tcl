@@ -73,4 +73,19 @@ global_route -end_incremental -allow_congestion
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock.rpt
 estimate_parasitics -global_routing
+
+# The full route above moves arrivals from those of the incremental routes.
+# In run r19 the pattern walker's ready register was still 137 ps late
+# there, and its nearest net at the mean had been 16 ps off before, so the
+# port registers are moved once more on these routes.
+balance_groups
+global_route -start_incremental
+set moved [eco_move_ports [eco_late_ports 45.0 45.0] 45.0 30.0]
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+balance_groups
+balance_summary final
+puts "grt_clock: [llength $moved] nets changed by the last port move"
+eco_late_ports 58.8
 write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb

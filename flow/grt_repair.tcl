@@ -49,10 +49,12 @@ repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal -skip
 # fast corner as well, which makes up hold misses on the register interface.
 # Its paths were repaired in the fast corner's own session after the tree,
 # so they are left out here and the exception is taken back afterwards.
+# Hold buffers may take setup slack down to 20 ps only. With no margin they
+# took the worst setup slack from +25 to +0.3 ps in run r19's first route.
 set axi_clock [get_clocks axi_clk]
 set_false_path -hold -from $axi_clock
 set_false_path -hold -to $axi_clock
-repair_timing -hold -hold_margin 15 -max_buffer_percent 4 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 4 -skip_buffer_removal -verbose
 unset_path_exceptions -hold -from $axi_clock
 unset_path_exceptions -hold -to $axi_clock
 
