@@ -839,8 +839,8 @@ Step    Action
         those of the scan ports among them, more than 30 ps after the mean
         arrival at the slow corner, or more than 40 ps before it, move to the
         nearest clock net within 30 um in their own gate domain whose
-        registers are clocked within 15 ps of the mean, at most four to a
-        net. Setup is then repaired.
+        registers are clocked within 15 ps of the mean, or else within
+        30 ps, at most four to a net. Setup is then repaired.
 6       Hold is repaired in a session of the fast corner alone, then setup
         and hold in a session of the slow corner alone. A third session
         repairs the hold of input port paths in mode ``shift``, with both
@@ -853,10 +853,11 @@ Step    Action
 7       After global routing, the upsizing and two rounds of the balancing
         of step 4 and the port register pass of step 5 run again on
         global-route parasitics, each change routed before timing is
-        updated, and the block is routed again. Slew and capacitance are
+        updated, and the block is routed again. Port registers more than
+        45 ps from the mean on those routes then move once more. Slew and capacitance are
         then repaired to a 30% margin with BUFx6f and smaller, then setup to a margin of 25 ps and
-        hold on global-route parasitics, with ``axi_clk``'s paths left out
-        of hold repair. A session of the fast corner alone then repairs the
+        hold on global-route parasitics, keeping 20 ps of setup slack, with
+        ``axi_clk``'s paths left out of hold repair. A session of the fast corner alone then repairs the
         hold of ``axi_clk``'s paths on the same parasitics, and a session in
         mode ``shift`` the hold of input port paths. The global router gets
         95% of M6's capacity, against 75% of the other layers.
