@@ -203,3 +203,13 @@ the specification's uncertainty. Area is the core.
      - 0 (router); DRC passes
      - 41,025
      - ``r18_bank_west.rst``
+   * - r19
+     - 1c22f74
+     - detailed route (see record)
+     - +19.1 (global routes, after repair)
+     - 0
+     - +10.6 (FF, global routes)
+     - 0 on every layer
+     - 1 (router, iteration 39)
+     - 41,025
+     - ``r19_clean_clone.rst``
