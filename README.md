@@ -76,10 +76,17 @@ five hold buffers each, which took 0.48 mW more. The same run brought the
 setup miss from -34.3 to -4.6 ps, met hold in mode func, and the clock
 slew at TT within its limit. The ECO stage that would repair on the routed
 database stopped in its incremental detailed route (DRT-1231) in run r11
-and is off by default. After run r18 the shift-mode hold sessions were
-changed so that the flow's timer sees the registers behind clock gates
-(commit e14b81c); that change has been tried on r18's databases but not
-through a full run.
+and is off by default.
+
+The flow has changed since run r18 for each open sign-off item: the
+shift-mode hold sessions now see the registers behind clock gates, the
+scan chains end on clock leaves near the mean (all five port registers
+over in r18 were chain ends), a last port move runs on the final global
+routes, and the global-route repair works to a 30% slew margin and a
+25 ps setup margin. Run r19 takes these changes through the whole flow
+from a clean clone (commit 1c22f74). Its record is
+[runs/r19_clean_clone.rst](runs/r19_clean_clone.rst); until its sign-off
+run is recorded, the figures above remain those of r18.
 
 The RTL is frozen at commit 55ddfe6 (specification section 10). A later RTL
 change needs a reason from a report, a review finding or a failing test.
