@@ -210,6 +210,6 @@ the specification's uncertainty. Area is the core.
      - 0
      - +10.6 (FF, global routes)
      - 0 on every layer
-     - 1 (router, iteration 39)
+     - 1 (router, iteration 45, not finished)
      - 41,025
      - ``r19_clean_clone.rst``

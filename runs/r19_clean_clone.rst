@@ -102,6 +102,24 @@ listed below.
    iteration   0      1     2     3    4    5    6    7    8   9  10  11  12  13  14  15  16  17  18  19  20  21 to 39
    violations  29643  5528  3575  486  232  138  126  104  104  93  93  35  35  20  20  20  5   5   4   4   4   1
 
-The last violation is one metal spacing on M3. From iteration 21 each
-iteration took one to two minutes on about one thread. The router stops
-at its 64th iteration.
+The last violation is one metal spacing on M3. From iteration 21 the
+iterations ran on about one thread, at one to two minutes each and at
+about five minutes each from iteration 42 (19:13) on. At that rate the
+router would reach its 64th and last iteration after 21:00, so neither
+the finish steps nor the sign-off run could follow in this session, and
+no sign-off figure of run r19 exists.
+
+What failed or went unchecked
+=============================
+
+- Detailed routing did not reach 0 violations within its first 45
+  iterations, and the run was not finished. Why this placement converges
+  more slowly than r18's was not analysed. The tree step and global routes
+  differ from r18's in the chain order, the port moves and about 150 more
+  repair buffers.
+- The first attempt's hold repair on global routes inserted 79 buffers and
+  still took 25 ps of setup slack. Which paths lost it was not traced.
+- None of the fixes above has been judged by the sign-off yet. They were
+  judged on the tree step's and the global routes' own figures only.
+- The power ratios were not measured on this run, and nothing in it
+  addresses them.
