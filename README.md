@@ -86,7 +86,7 @@ routes, and the global-route repair works to a 30% slew margin and a
 25 ps setup margin. Run r19 takes these changes through the whole flow
 from a clean clone (commit 1c22f74). Its record is
 [runs/r19_clean_clone.rst](runs/r19_clean_clone.rst). On its global
-routes setup met with +19.1 ps, hold with +10.6 ps, and no port register
+routes setup met with +19.1 ps at SS, hold with +10.6 ps at FF, and no port register
 was beyond 58.8 ps of the mean, chain ends included, but its detailed
 route was still at one violation after 45 iterations and the run did not
 reach the sign-off. The figures above therefore remain those of r18.
