@@ -52,7 +52,7 @@ CTS_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/place.sha flow/detail_place.tcl flo
 ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/grt_hold.tcl \
                   flow/grt_clock.tcl flow/clock_balance.tcl flow/eco_ports.tcl \
                   flow/grt_shift_hold.tcl flow/shift_case.tcl constraints/shift.sdc \
-                  flow/fastroute.tcl
+                  flow/fastroute.tcl flow/drt_fix.tcl
 ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_repair.tcl \
                   flow/eco_extract.tcl flow/eco_ports.tcl flow/clock_balance.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
@@ -132,9 +132,15 @@ cts: place
 # minutes with nothing to repair (runs/r06_first_full_pass.rst), and the one
 # after detailed routing would route the whole block again if it reported a
 # change, so both are skipped.
+# Detailed routing stops at iteration 25, and flow/drt_fix.tcl reroutes the
+# nets of any violation left. In run r19 one violation stood from iteration
+# 21 to 46, at up to seven minutes an iteration. Should the reroute stop
+# with an error, the router's own result goes on and its violations show
+# at sign-off.
 # The floorplan stores the platform's routing layers and capacities in the
 # database. The route stage's sessions replace them (flow/fastroute.tcl).
 ROUTE_ORFS = $(ORFS) FASTROUTE_TCL=$(CURDIR)/flow/fastroute.tcl
+DRT_END_ITERATION ?= 25
 
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
@@ -146,7 +152,12 @@ route: cts
 	  $(ROUTE_ORFS) SHIFT_SDC=$(CURDIR)/constraints/shift.sdc \
 	    run RUN_SCRIPT=$(CURDIR)/flow/grt_shift_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_shift && \
 	  $(ROUTE_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	    DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) do-5_2_route && \
+	  { $(ROUTE_ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) \
+	      run RUN_SCRIPT=$(CURDIR)/flow/drt_fix.tcl RUN_LOG_NAME_STEM=5_2_drt_fix || \
+	    echo "route: drt_fix.tcl failed, the router's result is kept with its violations"; } && \
+	  $(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,\
+	  DRT_END_ITERATION=$(DRT_END_ITERATION))
 
 # Hold at the fast corner, then setup and hold at the slow one, each in a
 # session of its own on parasitics extracted in the session before, with the
