@@ -155,7 +155,7 @@ route: cts
 	    DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) do-5_2_route && \
 	  { $(ROUTE_ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) \
 	      run RUN_SCRIPT=$(CURDIR)/flow/drt_fix.tcl RUN_LOG_NAME_STEM=5_2_drt_fix || \
-	    echo "route: drt_fix.tcl failed, the router's result is kept with its violations"; } && \
+	    echo "route: drt_fix.tcl failed so the result of the router goes on"; } && \
 	  $(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,\
 	  DRT_END_ITERATION=$(DRT_END_ITERATION))
 
