@@ -16,11 +16,11 @@ signals on M2 to M7. M8 and M9 carry only its power grid, and the supply
 pins are on M9. The function is described in the specification, the ports
 and registers in the interface notes.
 
-Figures in this datasheet name the run and database they come from. Run r18
+Figures in this datasheet name the run and database they come from. Run r20
 is the current implementation run, routed and through the whole sign-off
 run, but not signed off. Its broadcast registers stand at the west edge
 beside their input pins (specification section 7.2). Figures marked r10 come from run r10's placed and
-clock tree databases, whose floorplan and pins run r18 builds unchanged.
+clock tree databases, whose floorplan and pins run r20 builds unchanged.
 The main figures are listed below.
 
 =============================  =============================================  ==============================
@@ -175,13 +175,13 @@ arrivals.
 Corner  Mean (ps)     Range (ps)      SRAM clock pins   ``axi_clk``
                                       (ps)              registers (ps)
 ======  ============  ==============  ================  ==================
-SS      491.9         436.0 to 710.5  472.7 to 521.0    488.9 to 510.9
-FF      288.2         255.5 to 418.7  261.8 to 317.8    279.6 to 288.3
+SS      479.0         426.9 to 739.5  466.9 to 492.6    483.3 to 505.4
+FF      282.1         250.9 to 442.7  259.7 to 295.3    277.4 to 286.4
 ======  ============  ==============  ================  ==================
 
-These figures come from the final database of run r18 with its extracted
-wires (``make handoff-figures``, a session of each corner alone). Run r11
-gave means of 522.0 ps at SS and 310.2 ps at FF. At the
+These figures come from the final database of run r20 with its extracted
+wires (``make handoff-figures``, a session of each corner alone). Run r18
+gave means of 491.9 ps at SS and 288.2 ps at FF, and run r11 gave means of 522.0 ps at SS and 310.2 ps at FF. At the
 clock tree stage of run r10, with wires estimated from placement, the means
 were 576.4 ps at SS and 343.8 ps at FF.
 
@@ -309,6 +309,9 @@ VSS   2%                  0.87% (6.1 mV)              sign-off of run r11
 VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r18
                           1)
 VSS   2%                  0.95% (6.7 mV)              sign-off of run r18
+VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r20
+                          1)
+VSS   2%                  0.93% (6.5 mV)              sign-off of run r20
 ====  ==================  ==========================  ========================
 
 8.3 Power
@@ -351,34 +354,36 @@ interface is listed below, in ps.
 ==================  ========  ========  ========  ========
 Interface           Setup SS  Hold SS   Setup FF  Hold FF
 ==================  ========  ========  ========  ========
-operand stream      209.3     62.8      433.1     15.7
-operand ready       476.3     147.9     579.6     68.9
-pattern stream      36.2      43.0      265.9     13.4
-pattern ready       201.4     279.4     388.9     128.2
-broadcast in        247.2     64.4      424.4     9.4
-broadcast out       51.0      291.4     260.9     159.7
-probabilities       461.0     61.3      580.0     23.3
-probability ready   161.6     42.9      400.3     20.7
-register in         879.4     33.4      1,040.5   13.3
-register out        1,010.9   107.9     1,123.4   47.3
-``axi_phase``       328.0     111.4     481.2     56.6
-scan in (func)      525.0     34.8      690.2     2.7
-scan out (func)     389.9     96.4      639.7     45.1
+operand stream      297.2     59.5      464.8     23.8
+operand ready       481.9     146.6     592.9     56.4
+pattern stream      50.6      54.0      271.8     27.1
+pattern ready       217.5     270.7     406.5     113.0
+broadcast in        244.3     61.6      426.3     20.9
+broadcast out       58.7      294.3     264.1     150.3
+probabilities       466.1     68.7      590.9     16.6
+probability ready   154.2     45.4      387.9     32.2
+register in         686.4     181.5     953.1     87.4
+register out        1,010.1   107.4     1,123.1   46.9
+``axi_phase``       331.5     105.9     474.7     64.2
+scan in (func)      464.0     53.5      644.0     48.6
+scan out (func)     471.1     138.5     721.8     47.2
 ==================  ========  ========  ========  ========
 
-The figures come from the final database of run r18 (``make
+The figures come from the final database of run r20 (``make
 handoff-figures``), with the functional constraints and the ``clk`` pin
 undriven. Every interface meets setup and hold at both corners. The
-smallest margins are the pattern stream's setup at SS (36.2 ps) and the
-scan input's hold at FF (2.7 ps). In run r11 the broadcast outputs missed
+smallest margins are the pattern stream's setup at SS (50.6 ps) and the
+probabilities' hold at FF (16.6 ps). In run r18 they were the pattern
+stream's setup at SS (36.2 ps) and the scan input's hold at FF (2.7 ps). In run r11 the broadcast outputs missed
 setup at SS by 41.7 ps and the broadcast inputs hold by 15.2 ps at FF.
 
 When the tile uses the timing models instead, hold at the block's outputs
 is optimistic, because a model's clock-to-output arcs carry the late delay
 alone. The tile must then keep a hold margin at the block's outputs of at
 least the spread between early and late clock-to-output delay, or time hold
-flat. On the final database of run r18 that spread was 139.0 ps at SS and
-80.5 ps at FF (both at ``scan_out[4]``), with 5% OCV.
+flat. On the final database of run r20 that spread was 126.4 ps at SS
+(``bcast_out_data[190]``) and 75.0 ps at FF (``bcast_out_data[486]``),
+with 5% OCV.
 
 10 Caveats
 ==========

@@ -213,3 +213,13 @@ the specification's uncertainty. Area is the core.
      - 1 (router, iteration 45, not finished)
      - 41,025
      - ``r19_clean_clone.rst``
+   * - r20
+     - 8b15262 to the tree step, d11f228 after
+     - sign-off (``SIGNOFF FAIL``, see record)
+     - -7.6
+     - -21.4
+     - -1.8
+     - 0 on every layer
+     - 1 (router, iteration 25)
+     - 41,025
+     - ``r20_release.rst``
