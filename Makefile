@@ -132,15 +132,17 @@ cts: place
 # minutes with nothing to repair (runs/r06_first_full_pass.rst), and the one
 # after detailed routing would route the whole block again if it reported a
 # change, so both are skipped.
-# Detailed routing stops at iteration 25, and flow/drt_fix.tcl reroutes the
-# nets of any violation left. In run r19 one violation stood from iteration
-# 21 to 46, at up to seven minutes an iteration. Should the reroute stop
-# with an error, the router's own result goes on and its violations show
-# at sign-off.
+# Detailed routing stops at iteration 25. In run r19 one violation stood
+# from iteration 21 to 46, at up to seven minutes an iteration. With
+# DRT_FIX=1, flow/drt_fix.tcl then reroutes the nets of any violation left,
+# and should it stop with an error, the router's own result goes on. It is
+# off by default: in run r20 its first round worked through the whole die
+# again, at about the cost of a full route.
 # The floorplan stores the platform's routing layers and capacities in the
 # database. The route stage's sessions replace them (flow/fastroute.tcl).
 ROUTE_ORFS = $(ORFS) FASTROUTE_TCL=$(CURDIR)/flow/fastroute.tcl
 DRT_END_ITERATION ?= 25
+DRT_FIX           ?= 0
 
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,\
@@ -153,11 +155,11 @@ route: cts
 	    run RUN_SCRIPT=$(CURDIR)/flow/grt_shift_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_shift && \
 	  $(ROUTE_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	    DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) do-5_2_route && \
-	  { $(ROUTE_ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) \
+	  $(if $(filter 1,$(DRT_FIX)),{ $(ROUTE_ORFS) DETAILED_ROUTE_END_ITERATION=$(DRT_END_ITERATION) \
 	      run RUN_SCRIPT=$(CURDIR)/flow/drt_fix.tcl RUN_LOG_NAME_STEM=5_2_drt_fix || \
-	    echo "route: drt_fix.tcl failed so the result of the router goes on"; } && \
+	    echo "route: drt_fix.tcl failed so the result of the router goes on"; } &&) \
 	  $(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,\
-	  DRT_END_ITERATION=$(DRT_END_ITERATION))
+	  DRT_END_ITERATION=$(DRT_END_ITERATION)$(if $(filter 1,$(DRT_FIX)), DRT_FIX=1))
 
 # Hold at the fast corner, then setup and hold at the slow one, each in a
 # session of its own on parasitics extracted in the session before, with the
