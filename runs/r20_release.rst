@@ -170,14 +170,23 @@ What failed or went unchecked
   iteration after the wires of one net were removed examined the whole die
   and found 311 violations by 40%, so one round would have cost about a
   full route. Its cause, whether the database's wires read back differ
-  from the router's own, was not traced. The stage as committed runs the
-  reroute, so a rebuild spends that time again unless it is stopped.
+  from the router's own, was not traced. After the run the reroute was
+  made optional (``DRT_FIX=1``) and off by default, so a rebuild passes the
+  router's result on as this run did.
 - The violation's place, 0.8 um from key store 0's second macro at the
   south end of lane 0's channel, is where the router's slow convergence
   concentrated. The floorplan or the repeaters' places there were not
   changed.
 - No ECO stage ran on the routed database, so the setup miss (4 endpoints,
   7.6 ps) and the hold miss (2 endpoints, 1.8 ps) were not repaired there.
-  Both paths were read from the sign-off's reports only.
+  The worst setup path leaves key store 0's capture register through an
+  INVx1 (``u_key_store_0/_0697_``) that drives 13.3 fF to five loads in
+  lane 0 at 209 ps of slew and takes 109 ps, and its launch clock comes
+  33 ps after the mean through two balancing buffers. The hold path runs
+  from the operand input's ``active_length_q[8]`` to the pattern walker's
+  ``lane1_tag[3]``, whose clock arrives about 80 ps later at FF behind a
+  moved leaf gate that drives a 28 fF net. A larger inverter and one hold
+  buffer would be the ECO's first changes. Both paths were read from the
+  sign-off's reports only.
 - The sign-off's lock check had nothing to compare in the clone and was
   not applicable there, as in run r19.
