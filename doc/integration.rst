@@ -259,8 +259,8 @@ chains 0, 1, 3, 4, 6, 8, 9, 11, 12 and 14 (inverting) and 536 on chains 2,
 5, 7, 10, 13 and 15 (not inverting), 8,566 flops in all with one lockup
 latch on chain 15. At the clock tree stage of run r10 the chains trace to
 the same totals, 8,566 flops in 16 chains of 535 to 536 flops and one
-lockup latch. On the final database of run r18 the floorplan check traces
-16 chains of 535 to 536 flops, and the scan flush shifts through all of
+lockup latch. On the final database of run r20 the scan flush traces 16
+chains of 535 to 536 flops with one lockup latch and shifts through all of
 them.
 
 8 Power
