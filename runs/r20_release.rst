@@ -157,7 +157,24 @@ Router violations                 0                       1
 IR drop, VDD and VSS              1.11%, 0.95%            1.11%, 0.93%
 Placed cells                      84,509                  85,204
 Wire length                       777,153 um              774,349 um
+Idle, standard cells              6.107 mW (19.9%)        6.058 mW (19.7%)
+Half load                         61.2%                   61.0%
 ================================  ======================  ======================
+
+On the final database the project's own checks passed the cell check
+(0.6% SLVT, 98.6% of flops behind a gate), the four-state reset check, the
+scan flush through all 16 chains and the floorplan check, and failed the
+power ratios. The idle figure splits as below (mW, typical corner).
+
+::
+
+   power (mW)                     full_load   half_load        idle
+   broadcast stage                    0.706       0.712       0.706
+   clock network                      5.330       3.420       1.341
+   ungated flops                      0.141       0.131       0.120
+   rest of the logic                 24.580      14.484       3.823
+   leakage                            0.048       0.049       0.068
+   standard cells                    30.805      18.796       6.058
 
 The hand-off views were built from this run's final database by ``make
 handoff-only check-views`` in the same build, while the sign-off run went

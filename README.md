@@ -40,8 +40,8 @@ design is **not signed off**.
 | Static IR drop at full load | <= 2% per rail | VDD 1.11% (7.7 mV), VSS 0.93% | sign-off r20 |
 | SLVT share | <= 32% of cells | 0.6% (477 of 85,204) | own check, r20 |
 | Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r20 |
-| Idle power / full load | <= 15% | 19.9% on the final netlist with its parasitics (r17: 20.1%); not yet measured on r20 | own check, r18 |
-| Half load power / full load | <= 60% | 61.2% on the final netlist with its parasitics (r17: 61.1%); not yet measured on r20 | own check, r18 |
+| Idle power / full load | <= 15% | 19.7% on the final netlist with its parasitics (r18: 19.9%) | own check, r20 |
+| Half load power / full load | <= 60% | 61.0% on the final netlist with its parasitics (r18: 61.2%) | own check, r20 |
 | Standard cells | about 50,000 (estimate) | 85,204 placed with `LANES` = 2 | sign-off r20 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
@@ -60,11 +60,11 @@ size, equiv, rtl, structure, crossings, placement, macros, grid, power,
 ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals
 pass, and clocks and electrical pass in every mode and corner. On r20's
 final netlist the cell check, the four-state reset check and the scan
-flush through all 16 chains pass.
+flush through all 16 chains and the floorplan check pass.
 
 Open: slack (setup -7.6 ps at SS on 4 endpoints, hold -1.8 ps at FF on 2
 endpoints), routing (one M3 spacing left by the detailed router) and both
-power ratios (19.9% at idle and 61.2% at half load in run r18). No ECO stage has run on the routed database.
+power ratios (19.7% at idle and 61.0% at half load). No ECO stage has run on the routed database.
 Three attempts at the idle ratio (runs r13, r17 and r18) have missed it,
 and the broadcast bus, which toggles with random data in every workload,
 takes most of the idle power. Every open item stands in
