@@ -54,17 +54,19 @@ coverage in continuous integration, the four-state reset check, the
 constraints of both modes, the floorplan with its fixed outline, the power
 grid (IR drop within 2%), the clock tree (port registers and clock slew
 within their limits), slew and capacitance, and the hand-off views of
-`make handoff`, each read back by its tool, with the integration notes.
+`make handoff`, each read back by its tool, with the integration notes
+(whose power table still gives run r18's figures).
 In the sign-off run of r20, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, power,
 ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals
 pass, and clocks and electrical pass in every mode and corner. On r20's
-final netlist the cell check, the four-state reset check and the scan
-flush through all 16 chains and the floorplan check pass.
+final netlist the cell check, the four-state reset check, the scan flush
+through all 16 chains and the floorplan check pass.
 
 Open: slack (setup -7.6 ps at SS on 4 endpoints, hold -1.8 ps at FF on 2
 endpoints), routing (one M3 spacing left by the detailed router) and both
-power ratios (19.7% at idle and 61.0% at half load). No ECO stage has run on the routed database.
+power ratios (19.7% at idle and 61.0% at half load). No ECO stage has
+run on the routed database.
 Three attempts at the idle ratio (runs r13, r17 and r18) have missed it,
 and the broadcast bus, which toggles with random data in every workload,
 takes most of the idle power. Every open item stands in
@@ -77,8 +79,9 @@ routes, the global-route repair works to a 30% slew margin and a 25 ps
 setup margin, and the shift-mode hold sessions see the registers behind
 clock gates. Together these closed the clock and electrical classes and
 the shift-mode hold miss of run r18. Detailed routing is capped at
-iteration 25 and takes 3 hours on this design, because its last
-violations lie in one area at the south end of lane 0's macro channel.
+iteration 25 and takes 3 hours on this design, much of it in
+single-threaded iterations on the last violations, which lie in one area
+at the south end of lane 0's macro channel.
 The route stage's reroute of the nets left in violation
 (`flow/drt_fix.tcl`) worked through the whole die again and was stopped by
 hand in run r20, so the router's result went on with its one violation.
