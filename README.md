@@ -54,8 +54,7 @@ coverage in continuous integration, the four-state reset check, the
 constraints of both modes, the floorplan with its fixed outline, the power
 grid (IR drop within 2%), the clock tree (port registers and clock slew
 within their limits), slew and capacitance, and the hand-off views of
-`make handoff`, each read back by its tool, with the integration notes
-(whose power table still gives run r18's figures).
+`make handoff`, each read back by its tool, with the integration notes.
 In the sign-off run of r20, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, structure, crossings, placement, macros, grid, power,
 ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals
