@@ -53,8 +53,9 @@ ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/gr
                   flow/grt_clock.tcl flow/clock_balance.tcl flow/eco_ports.tcl \
                   flow/grt_shift_hold.tcl flow/shift_case.tcl constraints/shift.sdc \
                   flow/fastroute.tcl flow/drt_fix.tcl
-ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_repair.tcl \
-                  flow/eco_extract.tcl flow/eco_ports.tcl flow/clock_balance.tcl
+ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_vias.tcl flow/eco_vt.tcl \
+                  flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_ports.tcl \
+                  flow/clock_balance.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
 
 # A stage is redone when the digest of its inputs' content differs from the
@@ -161,30 +162,40 @@ route: cts
 	  $(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,\
 	  DRT_END_ITERATION=$(DRT_END_ITERATION)$(if $(filter 1,$(DRT_FIX)), DRT_FIX=1))
 
-# Hold at the fast corner, then setup and hold at the slow one, each in a
-# session of its own on parasitics extracted in the session before, with the
-# touched nets routed again. The finish steps read 5_route.odb, so the
-# result is copied there, and the router's own result stays in
-# 5_3_fillcell.odb for a later run of this stage. ECO_CORNERS names the
-# sessions, "fast slow" for both. It is empty by default, which passes the
-# router's result on unchanged: on run r11 the router stopped three times
-# with DRT-1231 in the ECO's incremental route.
+# The ECO works on the router's result, which stays in 5_3_fillcell.odb for
+# a later run of this stage, and its result is copied to 5_route.odb, which
+# the finish steps read. First the grid's via stacks in violation are
+# removed (flow/eco_vias.tcl). ECO_CORNERS then names the sessions that
+# repair timing with new cells and an incremental route, hold at the fast
+# corner and setup and hold at the slow one, each on parasitics extracted in
+# the session before. It is empty by default: on run r11 the router stopped
+# three times with DRT-1231 there, and on run r20 one incremental route
+# worked through the whole die. Last, cells on the paths that still miss
+# change threshold voltage in place (flow/eco_vt.tcl), which needs no route.
 ECO_CORNERS ?=
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,\
-	  input=$(abspath $(RESULTS))/5_3_fillcell.odb; \
+	  results=$(abspath $(RESULTS)); \
+	  $(ORFS) ECO_IN=$$results/5_3_fillcell.odb ECO_OUT=$$results/5_4_eco_vias.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_vias.tcl RUN_LOG_NAME_STEM=5_4_eco_vias || exit 1; \
+	  input=$$results/5_4_eco_vias.odb; \
 	  for corner in $(ECO_CORNERS); do \
-	    $(ORFS) ECO_IN=$$input ECO_SPEF=$(abspath $(RESULTS))/5_4_eco_$${corner}_in.spef \
+	    $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_$${corner}_in.spef \
 	      run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco_extract_$$corner || exit 1; \
 	    $(ORFS) CORNERS=$$corner ECO_IN=$$input \
-	      ECO_SPEF=$(abspath $(RESULTS))/5_4_eco_$${corner}_in.spef \
-	      ECO_OUT=$(abspath $(RESULTS))/5_4_eco_$$corner.odb \
+	      ECO_SPEF=$$results/5_4_eco_$${corner}_in.spef \
+	      ECO_OUT=$$results/5_4_eco_$$corner.odb \
 	      run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$corner || exit 1; \
-	    input=$(abspath $(RESULTS))/5_4_eco_$$corner.odb; \
+	    input=$$results/5_4_eco_$$corner.odb; \
 	  done; \
-	  cp $$input $(RESULTS)/5_4_eco.odb && cp $$input $(RESULTS)/5_route.odb,\
+	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_vt || exit 1; \
+	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef ECO_OUT=$$results/5_4_eco_vt.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt || exit 1; \
+	  cp $$results/5_4_eco_vt.odb $(RESULTS)/5_4_eco.odb && \
+	  cp $$results/5_4_eco_vt.odb $(RESULTS)/5_route.odb,\
 	  ECO_CORNERS=$(ECO_CORNERS))
 
 final: eco

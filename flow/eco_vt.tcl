@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------------
+# eco_vt.tcl  Threshold-voltage swaps on the routed database
+# ----------------------------------------------------------------------------
+
+# The kit draws each cell with the same outline and pin shapes in every
+# threshold voltage, so a swap leaves every wire as it is and needs no new
+# route. Setup misses at the slow corner take a faster cell and hold misses
+# at the fast corner a slower one. A swap stands only when its endpoint
+# gains and the other corner keeps its worst slack and its margin.
+# ECO_IN and ECO_OUT name the databases, ECO_SPEF the router's parasitics.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set block        [ord::get_db_block]
+set setup_margin 5.0
+set hold_margin  3.0
+set report_file  $::env(REPORTS_DIR)/5_4_eco_vt.rpt
+set report       [open $report_file w]
+
+proc note {message} {
+  global report
+  puts "eco_vt: $message"
+  puts $report $message
+}
+
+# Masters by threshold voltage
+set vt_order {R L SL}
+
+proc vt_master {inst step} {
+  global vt_order
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $name -> base vt]} {
+    return NULL
+  }
+  set index [expr {[lsearch $vt_order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $vt_order]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $vt_order $index]]
+}
+
+# Clock buffers, inverters and gates drive a clock net, and a swap there
+# moves every register behind them, so only data cells are swapped.
+proc is_data_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc corner_slack {side corner} {
+  set worst [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+  if {$worst eq ""} {
+    error "eco_vt: no $side path at the $corner corner"
+  }
+  return [get_property $worst slack]
+}
+
+proc endpoint_slack {pin side corner} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
+  return [get_property $path slack]
+}
+
+# Cells of an endpoint's worst path, the slowest stage first
+proc path_cells {pin side corner} {
+  set path   [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
+  set start  [get_full_name [get_property $path startpoint]]
+  set stages {}
+  set last   ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set arrival   [get_property $point arrival]
+    if {$last eq "" && [get_full_name $point_pin] ne $start} continue
+    if {[get_property $point_pin direction] eq "output" && $last ne ""} {
+      set inst [[ord::get_db_block] findInst \
+                    [get_full_name [get_cells -of_objects $point_pin]]]
+      if {$inst ne "NULL" && [is_data_cell $inst]} {
+        lappend stages [list [expr {$arrival - $last}] $inst]
+      }
+    }
+    set last $arrival
+  }
+  return [lmap stage [lsort -real -decreasing -index 0 $stages] {lindex $stage 1}]
+}
+
+# Worst slack of each guard, a list of side, corner and margin
+proc guard_slacks {guards} {
+  return [lmap {side corner margin} $guards {corner_slack $side $corner}]
+}
+
+proc guards_hold {guards before after} {
+  foreach {side corner margin} $guards was $before now $after {
+    if {$now < min($was, $margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# One pass over the endpoints below the margin. step is +1 for a faster cell,
+# -1 for a slower one.
+proc swap_pass {side corner margin step guards} {
+  set swaps 0
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  set pins [lmap path_end $ends {get_full_name [get_property $path_end endpoint]}]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    set before [endpoint_slack $pin $side $corner]
+    foreach inst [path_cells $pin $side $corner] {
+      if {$before >= $margin} break
+      set master [vt_master $inst $step]
+      if {$master eq "NULL"} continue
+      set old          [$inst getMaster]
+      set guard_before [guard_slacks $guards]
+      $inst swapMaster $master
+      set after        [endpoint_slack $pin $side $corner]
+      if {$after > $before + 0.1 &&
+          [guards_hold $guards $guard_before [guard_slacks $guards]]} {
+        note [format "%-5s %-40s %-28s -> %-28s %s %6.1f -> %6.1f ps" $side \
+                  [$inst getName] [$old getName] [$master getName] $name $before $after]
+        set before $after
+        incr swaps
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  return $swaps
+}
+
+# ============================================================================
+# Before
+# ============================================================================
+
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+note [format "before: setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
+          [corner_slack max slow] [corner_slack min fast] [corner_slack min slow]]
+
+# ============================================================================
+# Setup at the slow corner, then hold at the fast one
+# ============================================================================
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set swaps [swap_pass max slow $setup_margin 1 \
+                 [list min fast $hold_margin min slow $hold_margin]]
+  note "setup pass $pass: $swaps swaps"
+  if {$swaps == 0} break
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set swaps [swap_pass min fast $hold_margin -1 [list max slow $setup_margin]]
+  note "hold pass $pass: $swaps swaps"
+  if {$swaps == 0} break
+}
+
+# ============================================================================
+# After
+# ============================================================================
+
+# A swap must leave every cell where it stood.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] ||
+      [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    error "eco_vt: $name was added or moved"
+  }
+}
+note [format "after: setup %.1f ps at slow, hold %.1f ps at fast" \
+          [corner_slack max slow] [corner_slack min fast]]
+
+# The timer kept the parasitics through the swaps. Read again, they must
+# give the same slack.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+note [format "after, parasitics read again: setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
+          [corner_slack max slow] [corner_slack min fast] [corner_slack min slow]]
+report_tns -max -digits 1
+report_tns -min -digits 1
+close $report
+write_db $::env(ECO_OUT)
