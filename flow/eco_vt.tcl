@@ -18,6 +18,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# With both corners loaded, a generated clock takes the slow corner's
+# latency at the fast corner too, so only paths between master clocks are
+# judged here.
+set ::clocks {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    lappend ::clocks $clock
+  }
+}
+
 set block        [ord::get_db_block]
 set setup_margin 5.0
 set hold_margin  3.0
@@ -60,7 +70,8 @@ proc is_data_cell {inst} {
 }
 
 proc corner_slack {side corner} {
-  set worst [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+  set worst [lindex [find_timing_paths -from $::clocks -to $::clocks -path_delay $side \
+                         -corner $corner -sort_by_slack] 0]
   if {$worst eq ""} {
     error "eco_vt: no $side path at the $corner corner"
   }
@@ -112,8 +123,8 @@ proc guards_hold {guards before after} {
 # -1 for a slower one.
 proc swap_pass {side corner margin step guards} {
   set swaps 0
-  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 200 \
-                -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  set ends [find_timing_paths -from $::clocks -to $::clocks -path_delay $side -corner $corner \
+                -group_path_count 200 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
   set pins [lmap path_end $ends {get_full_name [get_property $path_end endpoint]}]
   foreach name $pins {
     set pin [get_pins -quiet $name]
