@@ -29,6 +29,7 @@ foreach clock [all_clocks] {
 }
 
 set block        [ord::get_db_block]
+set ::block      $block
 set setup_margin 5.0
 set hold_margin  3.0
 set report_file  $::env(REPORTS_DIR)/5_4_eco_vt.rpt
@@ -132,9 +133,22 @@ proc swap_pass {side corner margin step guards} {
       set pin [get_ports $name]
     }
     set before [endpoint_slack $pin $side $corner]
+
+    # A hold path of cells that are all of the slowest voltage can still
+    # gain from its capture register in either voltage, through the
+    # register's hold time.
+    set trials {}
     foreach inst [path_cells $pin $side $corner] {
+      lappend trials [list $inst $step]
+    }
+    set end [$::block findInst [file dirname $name]]
+    if {$side eq "min" && $end ne "NULL" && [is_data_cell $end]} {
+      lappend trials [list $end 1] [list $end -1]
+    }
+    foreach trial $trials {
+      lassign $trial inst inst_step
       if {$before >= $margin} break
-      set master [vt_master $inst $step]
+      set master [vt_master $inst $inst_step]
       if {$master eq "NULL"} continue
       set old          [$inst getMaster]
       set guard_before [guard_slacks $guards]
@@ -176,7 +190,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$swaps == 0} break
 }
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set swaps [swap_pass min fast $hold_margin -1 [list max slow $setup_margin]]
+  set swaps [swap_pass min fast $hold_margin -1 \
+                 [list max slow $setup_margin min fast $hold_margin min slow $hold_margin]]
   note "hold pass $pass: $swaps swaps"
   if {$swaps == 0} break
 }
