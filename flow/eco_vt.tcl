@@ -120,6 +120,21 @@ proc guards_hold {guards before after} {
   return 1
 }
 
+# Buffer or gate that drives a register's clock pin
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        return [$load getInst]
+      }
+    }
+  }
+  return NULL
+}
+
 # One pass over the endpoints below the margin. step is +1 for a faster cell,
 # -1 for a slower one.
 proc swap_pass {side corner margin step guards} {
@@ -136,14 +151,24 @@ proc swap_pass {side corner margin step guards} {
 
     # A hold path of cells that are all of the slowest voltage can still
     # gain from its capture register in either voltage, through the
-    # register's hold time.
+    # register's hold time, and from the leaf buffers of its clocks, a
+    # slower one at the launch register or a faster one at the capture
+    # register. The guards then take in every path of the leaf's registers.
     set trials {}
     foreach inst [path_cells $pin $side $corner] {
       lappend trials [list $inst $step]
     }
     set end [$::block findInst [file dirname $name]]
     if {$side eq "min" && $end ne "NULL" && [is_data_cell $end]} {
+      set path  [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
+      set start [$::block findInst [file dirname [get_full_name [get_property $path startpoint]]]]
       lappend trials [list $end 1] [list $end -1]
+      if {$start ne "NULL" && [clock_driver $start] ne "NULL"} {
+        lappend trials [list [clock_driver $start] -1]
+      }
+      if {[clock_driver $end] ne "NULL"} {
+        lappend trials [list [clock_driver $end] 1]
+      }
     }
     foreach trial $trials {
       lassign $trial inst inst_step
