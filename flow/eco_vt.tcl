@@ -29,7 +29,6 @@ foreach clock [all_clocks] {
 }
 
 set block        [ord::get_db_block]
-set ::block      $block
 set setup_margin 5.0
 set hold_margin  3.0
 set report_file  $::env(REPORTS_DIR)/5_4_eco_vt.rpt
@@ -84,6 +83,14 @@ proc endpoint_slack {pin side corner} {
   return [get_property $path slack]
 }
 
+# Database instance of a pin, whose name may hold escaped brackets
+proc pin_inst {pin} {
+  if {[string first / [get_full_name $pin]] < 0} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+
 # Cells of an endpoint's worst path, the slowest stage first
 proc path_cells {pin side corner} {
   set path   [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
@@ -95,8 +102,7 @@ proc path_cells {pin side corner} {
     set arrival   [get_property $point arrival]
     if {$last eq "" && [get_full_name $point_pin] ne $start} continue
     if {[get_property $point_pin direction] eq "output" && $last ne ""} {
-      set inst [[ord::get_db_block] findInst \
-                    [get_full_name [get_cells -of_objects $point_pin]]]
+      set inst [pin_inst $point_pin]
       if {$inst ne "NULL" && [is_data_cell $inst]} {
         lappend stages [list [expr {$arrival - $last}] $inst]
       }
@@ -158,10 +164,10 @@ proc swap_pass {side corner margin step guards} {
     foreach inst [path_cells $pin $side $corner] {
       lappend trials [list $inst $step]
     }
-    set end [$::block findInst [file dirname $name]]
+    set end [pin_inst $pin]
     if {$side eq "min" && $end ne "NULL" && [is_data_cell $end]} {
       set path  [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
-      set start [$::block findInst [file dirname [get_full_name [get_property $path startpoint]]]]
+      set start [pin_inst [get_property $path startpoint]]
       lappend trials [list $end 1] [list $end -1]
       if {$start ne "NULL" && [clock_driver $start] ne "NULL"} {
         lappend trials [list [clock_driver $start] -1]
