@@ -16,11 +16,12 @@ signals on M2 to M7. M8 and M9 carry only its power grid, and the supply
 pins are on M9. The function is described in the specification, the ports
 and registers in the interface notes.
 
-Figures in this datasheet name the run and database they come from. Run r20
-is the current implementation run, routed and through the whole sign-off
-run, but not signed off. Its broadcast registers stand at the west edge
+Figures in this datasheet name the run and database they come from. Run r21
+is the current implementation run, run r20's routed database after the ECO
+stage, through the whole sign-off run with ``SIGNOFF PASS``. It is not
+signed off, because both power ratios miss. Its broadcast registers stand at the west edge
 beside their input pins (specification section 7.2). Figures marked r10 come from run r10's placed and
-clock tree databases, whose floorplan and pins run r20 builds unchanged.
+clock tree databases, whose floorplan and pins runs r20 and r21 build unchanged.
 The main figures are listed below.
 
 =============================  =============================================  ==============================
@@ -179,8 +180,9 @@ SS      479.0         426.9 to 739.5  466.9 to 492.6    483.3 to 505.4
 FF      282.1         250.9 to 442.7  259.7 to 295.3    277.4 to 286.4
 ======  ============  ==============  ================  ==================
 
-These figures come from the final database of run r20 with its extracted
-wires (``make handoff-figures``, a session of each corner alone). Run r18
+These figures come from the final database of run r21 with its extracted
+wires (``make handoff-figures``, a session of each corner alone), the same
+as run r20's to 0.1 ps. Run r18
 gave means of 491.9 ps at SS and 288.2 ps at FF, and run r11 gave means of 522.0 ps at SS and 310.2 ps at FF. At the
 clock tree stage of run r10, with wires estimated from placement, the means
 were 576.4 ps at SS and 343.8 ps at FF.
@@ -259,7 +261,7 @@ chains 0, 1, 3, 4, 6, 8, 9, 11, 12 and 14 (inverting) and 536 on chains 2,
 5, 7, 10, 13 and 15 (not inverting), 8,566 flops in all with one lockup
 latch on chain 15. At the clock tree stage of run r10 the chains trace to
 the same totals, 8,566 flops in 16 chains of 535 to 536 flops and one
-lockup latch. On the final database of run r20 the scan flush traces 16
+lockup latch. On the final database of run r21 the scan flush traces 16
 chains of 535 to 536 flops with one lockup latch and shifts through all of
 them.
 
@@ -312,6 +314,9 @@ VSS   2%                  0.95% (6.7 mV)              sign-off of run r18
 VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r20
                           1)
 VSS   2%                  0.93% (6.5 mV)              sign-off of run r20
+VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r21
+                          1)
+VSS   2%                  0.93% (6.5 mV)              sign-off of run r21
 ====  ==================  ==========================  ========================
 
 8.3 Power
@@ -369,8 +374,8 @@ scan in (func)      464.0     53.5      644.0     48.6
 scan out (func)     471.1     138.5     721.8     47.2
 ==================  ========  ========  ========  ========
 
-The figures come from the final database of run r20 (``make
-handoff-figures``), with the functional constraints and the ``clk`` pin
+The figures come from the final database of run r21 (``make
+handoff-figures``), the same as run r20's, with the functional constraints and the ``clk`` pin
 undriven. Every interface meets setup and hold at both corners. The
 smallest margins are the pattern stream's setup at SS (50.6 ps) and the
 probabilities' hold at FF (16.6 ps). In run r18 they were the pattern
@@ -381,7 +386,7 @@ When the tile uses the timing models instead, hold at the block's outputs
 is optimistic, because a model's clock-to-output arcs carry the late delay
 alone. The tile must then keep a hold margin at the block's outputs of at
 least the spread between early and late clock-to-output delay, or time hold
-flat. On the final database of run r20 that spread was 126.4 ps at SS
+flat. On the final database of run r21 that spread was 126.4 ps at SS
 (``bcast_out_data[190]``) and 75.0 ps at FF (``bcast_out_data[486]``),
 with 5% OCV.
 

@@ -724,6 +724,11 @@ straps, with the supply pins on M9. M5 straps over each macro tie to its M4
 supply pins. The static drop must stay within 2% per rail at full load, with
 6 mW for each 256x256 macro and 1.5 mW for each 256x32 macro.
 
+Each rail joins every M5 strap of its net through a via stack. A stack
+that the detailed router leaves in violation with a signal wire is removed
+after routing (``flow/eco_vias.tcl``), and that rail is then fed through
+its stacks at the straps 5.4 um on either side.
+
 7.4 Clock tree
 --------------
 
@@ -791,8 +796,8 @@ buffer of its own where one leaf would drive it across a lane.
 The tree is built in the steps listed below, by ``flow/pre_cts.tcl``,
 ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``,
 ``flow/slow_repair.tcl``, ``flow/shift_hold.tcl``, ``flow/grt_repair.tcl``,
-``flow/grt_hold.tcl``, ``flow/grt_shift_hold.tcl``, ``flow/eco_repair.tcl``
-and ``flow/eco_ports.tcl``,
+``flow/grt_hold.tcl``, ``flow/grt_shift_hold.tcl``, ``flow/eco_repair.tcl``,
+``flow/eco_ports.tcl`` and ``flow/eco_vt.tcl``,
 around the flow's tree builder, and by ``flow/grt_clock.tcl`` after global
 routing.
 
@@ -861,7 +866,7 @@ Step    Action
         hold of ``axi_clk``'s paths on the same parasitics, and a session in
         mode ``shift`` the hold of input port paths. The global router gets
         95% of M6's capacity, against 75% of the other layers.
-8       On the routed database, when the ECO stage is enabled
+8       On the routed database, when the ECO sessions are enabled
         (``ECO_CORNERS``), in a session of the fast corner alone,
         clock buffers that give more than 50 ps of slew become LVT BUFx16f,
         and port registers more than 38 ps after the mean arrival at the
@@ -869,6 +874,15 @@ Step    Action
         whose registers are clocked near the mean, together with the hold
         buffers in front of their data pin. Hold is then repaired at the fast corner, and setup
         and hold in a session of the slow corner alone.
+9       Last, on the extracted routed database with both corners loaded,
+        data cells on every path of ``clk`` within 5 ps of a setup miss at
+        the slow corner take the next faster threshold voltage, the
+        slowest stage first, and on every path within 3 ps of a hold miss
+        at the fast corner the next slower one, or the capture register
+        either. A swap stands only where its endpoint gains and the worst
+        slack of the other checks stays at or above the lower of its
+        value before and its margin. The cells keep their place and pins,
+        so no wire changes.
 ======  =====================================================================
 
 Hold is not repaired with both corners loaded on ``axi_clk``'s paths,

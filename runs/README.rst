@@ -223,3 +223,13 @@ the specification's uncertainty. Area is the core.
      - 1 (router, iteration 25)
      - 41,025
      - ``r20_release.rst``
+   * - r21
+     - r20's routed database, ECO and finish at 29aae23
+     - sign-off (``SIGNOFF PASS``)
+     - +6.3
+     - 0
+     - +3.0
+     - 0 on every layer
+     - 0
+     - 41,025
+     - ``r21_eco.rst``

@@ -21,6 +21,7 @@ COLORS = {
     "u_prob_output":     0x5c3c1e,
     "u_csr":             0x777777,
     "clock":             0x000000,
+    "mark":              0xff00ff,
 }
 
 layout = pya.Layout()

@@ -10,39 +10,41 @@ cycle. It is built flat in ASAP7 at 850 MHz with six SRAM macros. The
 specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r20, colored by unit](runs/images/r20_final.png)
+![Routed layout of run r21, colored by unit](runs/images/r21_final.png)
 
-Routed layout of run r20, colored by unit: lane 0 blue, lane 1 green, key
+Routed layout of run r21, colored by unit: lane 0 blue, lane 1 green, key
 macros and score macros dark grey, broadcast bank orange, operand input
 purple, pattern walker pink, scale stage red, normalizer yellow, normalize
 pass teal, output stage brown, clock cells black, top-level cells light
-grey.
+grey. The 18 places that the ECO stage changed are marked in magenta.
 
 ## Targets and results
 
-The figures below come from run r20, a full pass from a clean clone (flow
-and configuration of commit d11f228, RTL frozen at 55ddfe6), and its whole
-sign-off run in both modes (`SIGNOFF FAIL`, figures in
-[runs/signoff.csv](runs/signoff.csv)), unless another source is named. The
-design is **not signed off**.
+The figures below come from run r21, the routed database of run r20 (a
+full pass from a clean clone) taken through the ECO stage and the finish
+steps at commit 29aae23 (RTL frozen at 55ddfe6), and its whole sign-off
+run in both modes (`SIGNOFF PASS`, figures in
+[runs/signoff.csv](runs/signoff.csv)), unless another source is named.
+The `signoff` command passes every check, but the design is **not signed
+off**, because the project's own power-ratio check fails.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -7.6 ps (4 endpoints, key store 0 to lane 0's alignment votes) | sign-off r20 |
-| Hold at SS, TT and FF | >= 0 | -1.8 ps at FF in both modes (2 endpoints, operand input to pattern walker), met at SS and TT | sign-off r20 |
-| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 44.4 ps at SS, 32.9 ps at TT, 26.3 ps at FF, none over | sign-off r20 |
-| Clock slew at TT | <= 60 ps | 57.8 ps | sign-off r20 |
-| Slew and capacitance | Liberty and SDC limits | met, worst slew 300 ps against 320 ps at SS | sign-off r20 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +6.3 ps, no endpoint missed | sign-off r21 |
+| Hold at SS, TT and FF | >= 0 | +3.0 ps at FF in both modes, +12.3 ps at TT, +20.6 ps at SS | sign-off r21 |
+| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 44.4 ps at SS, 32.9 ps at TT, 26.3 ps at FF, none over | sign-off r21 |
+| Clock slew at TT | <= 60 ps | 57.8 ps | sign-off r21 |
+| Slew and capacitance | Liberty and SDC limits | met, worst slew 300 ps against 320 ps at SS | sign-off r21 |
 | Throughput | >= 995 scores per 1,000 cycles | 1,000 | bench `test=full_load` |
 | Row end to first probability | <= 32 cycles | 30 worst (`test=lengths`) | bench |
-| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r20 `goals` |
-| Routing layers | signals M1 to M7 | M2 to M7, 1 router violation (M3 spacing), DRC and LVS pass | sign-off r20 |
-| Static IR drop at full load | <= 2% per rail | VDD 1.11% (7.7 mV), VSS 0.93% | sign-off r20 |
-| SLVT share | <= 32% of cells | 0.6% (477 of 85,204) | own check, r20 |
-| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r20 |
-| Idle power / full load | <= 15% | 19.7% on the final netlist with its parasitics (r18: 19.9%) | own check, r20 |
-| Half load power / full load | <= 60% | 61.0% on the final netlist with its parasitics (r18: 61.2%) | own check, r20 |
-| Standard cells | about 50,000 (estimate) | 85,204 placed with `LANES` = 2 | sign-off r20 |
+| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r21 `goals` |
+| Routing layers | signals M1 to M7 | M2 to M7, no router violation, DRC and LVS pass | sign-off r21 |
+| Static IR drop at full load | <= 2% per rail | VDD 1.11% (7.7 mV), VSS 0.93% | sign-off r21 |
+| SLVT share | <= 32% of cells | 0.6% (480 of 85,204) | own check, r21 |
+| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r21 |
+| Idle power / full load | <= 15% | 19.7% on the final netlist with its parasitics (r18: 19.9%), missed | own check, r21 |
+| Half load power / full load | <= 60% | 61.0% on the final netlist with its parasitics (r18: 61.2%), missed | own check, r21 |
+| Standard cells | about 50,000 (estimate) | 85,204 placed with `LANES` = 2 | sign-off r21 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
 
@@ -53,42 +55,52 @@ full RTL (frozen), the testbench (eleven runs, all passing), mutants and
 coverage in continuous integration, the four-state reset check, the
 constraints of both modes, the floorplan with its fixed outline, the power
 grid (IR drop within 2%), the clock tree (port registers and clock slew
-within their limits), slew and capacitance, and the hand-off views of
+within their limits), slew and capacitance, setup and hold in both modes
+at every corner, routing with no violation, and the hand-off views of
 `make handoff`, each read back by its tool, with the integration notes.
-In the sign-off run of r20, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings, placement, macros, grid, power,
-ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals
-pass, and clocks and electrical pass in every mode and corner. On r20's
-final netlist the cell check, the four-state reset check, the scan flush
-through all 16 chains and the floorplan check pass.
+The sign-off run of r21 gave `SIGNOFF PASS` with 27 checks passing and
+none failing. On r21's final netlist the cell check, the four-state reset
+check, the scan flush through all 16 chains and the floorplan check pass.
 
-Open: slack (setup -7.6 ps at SS on 4 endpoints, hold -1.8 ps at FF on 2
-endpoints), routing (one M3 spacing left by the detailed router) and both
-power ratios (19.7% at idle and 61.0% at half load). No ECO stage has
-run on the routed database.
-Three attempts at the idle ratio (runs r13, r17 and r18) have missed it,
-and the broadcast bus, which toggles with random data in every workload,
-takes most of the idle power. Every open item stands in
-[signoff/pending](signoff/pending) with its figure, and the record of run
-r20 is [runs/r20_release.rst](runs/r20_release.rst).
+Open: both power ratios (19.7% at idle and 61.0% at half load, against
+15% and 60%). Three attempts at the idle ratio (runs r13, r17 and r18)
+have missed it, and the broadcast bus, which toggles with random data in
+every workload, takes most of the idle power. The item stands in
+[signoff/pending](signoff/pending) with its figure.
 
-Run r20 took the flow of run r19 through sign-off. The scan chains now end
-on clock leaves near the mean, a last port move runs on the final global
-routes, the global-route repair works to a 30% slew margin and a 25 ps
-setup margin, and the shift-mode hold sessions see the registers behind
-clock gates. Together these closed the clock and electrical classes and
-the shift-mode hold miss of run r18. Detailed routing is capped at
-iteration 25 and takes 3 hours on this design, much of it in
-single-threaded iterations on the last violations, which lie in one area
-at the south end of lane 0's macro channel.
-The route stage's reroute of the nets left in violation
-(`flow/drt_fix.tcl`) worked through the whole die again and was stopped by
-hand in run r20, so the router's result went on with its one violation.
-The reroute is now off by default (`DRT_FIX=1` turns it on).
+The ECO stage of `make final` closed the last timing and routing misses of
+run r20 without a new route. It removed the one grid via stack that the
+router had left 15 nm from a signal wire on M3, and swapped 17 cells to
+another threshold voltage in place: ten towards SLVT or LVT on the setup
+paths, and seven towards RVT on the hold paths, among them a capture
+register and three clock leaf buffers. The record is
+[runs/r21_eco.rst](runs/r21_eco.rst), and that of the routed database
+[runs/r20_release.rst](runs/r20_release.rst). Detailed routing is capped
+at iteration 25 and takes 3 hours on this design.
 
-Release 1.0 is not made. It waits for a sign-off run with nothing open
-but misses that three attempts have failed to close, and the routing and
-hold misses of run r20 have had one attempt each.
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design is run r21's final
+database: RTL frozen at 55ddfe6, and the flow, constraints and
+configuration of commit 29aae23, which later commits leave unchanged.
+`make signoff` at the tagged commit, in the build of run r21 with every
+stage kept by its digest, gave `SIGNOFF PASS` and the own checks above.
+`make handoff` on the same build gives the GDS, the LEF, Liberty for the
+slow and fast corners, the netlist with scan, the SPEF and the SDC of both
+modes, each read back by `make check-views` (`check_views: PASS`), and
+`make power-report` gives the power by unit. The integration notes are
+[doc/integration.rst](doc/integration.rst).
+
+Known limits:
+
+- The design is not signed off. Both power ratios miss (19.7% at idle
+  against 15%, 61.0% at half load against 60%) after three attempts, so
+  `signoff run signoff/attention_score.toml --release` cannot pass while
+  the item stays open.
+- The SRAM macros have typical Liberty views only. Timing through them
+  rests on a 10% derate and is an estimate.
+- Synthesis to the tree step ran at commit 8b15262 and routing at d11f228
+  (run r20), each with the same inputs as at 29aae23.
 
 The RTL is frozen at commit 55ddfe6 (specification section 10). A later RTL
 change needs a reason from a report, a review finding or a failing test.
@@ -106,7 +118,7 @@ from `signoff run signoff/attention_score.toml` counts as signed off.
 |---|---|
 | `make ci` | the test command: model self-check, `signoff run signoff/attention_score.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and global placement |
-| `make final` | clock tree, hold repair, routing, the ECO stage (`ECO_CORNERS="fast slow"`, off by default), the final database and GDS |
+| `make final` | clock tree, hold repair, routing, the ECO stage (grid via stacks in router violation removed, threshold-voltage swaps; repair sessions with a new route only with `ECO_CORNERS="fast slow"`), the final database and GDS |
 | `make signoff` | `make final`, then `signoff run signoff/attention_score.toml` in both modes and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC in `build/handoff`, each read back by `make check-views` |
 | `make handoff-figures` | clock insertion delay and interface margins of the final database at each corner |
