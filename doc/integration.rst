@@ -332,15 +332,15 @@ Group                            full_load  half_load  idle
 clock network                    5.330      3.420      1.341
 broadcast registers              0.706      0.712      0.706
 top level (bus drivers, hold)    4.145      3.998      3.802
-standard cells                   30.805     18.796     6.058
+standard cells                   30.806     18.796     6.058
 macros (4 x 6.0 + 2 x 1.5)       27.000     27.000     27.000
-block                            57.805     45.796     33.058
+block                            57.806     45.796     33.058
 ===============================  =========  =========  ======
 
-These figures come from the final database of run r20 with its SPEF
+These figures come from the final database of run r21 with its SPEF
 (``make power-report``), where idle takes 19.7% and half load 61.0% of the
 standard-cell power at full load, against the specification's 15% and
-60%. Run r18 gave 19.9% and 61.2%. The broadcast bus takes most of the idle figure. The report lists the
+60%, as in run r20. Run r18 gave 19.9% and 61.2%. The broadcast bus takes most of the idle figure. The report lists the
 power by unit. Run r11, with repeaters of its own on the bus, gave 14.1%
 and 58.3% on wires that were later found to miss slew on 998 pins.
 

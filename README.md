@@ -71,9 +71,9 @@ every workload, takes most of the idle power. The item stands in
 The ECO stage of `make final` closed the last timing and routing misses of
 run r20 without a new route. It removed the one grid via stack that the
 router had left 15 nm from a signal wire on M3, and swapped 17 cells to
-another threshold voltage in place: ten towards SLVT or LVT on the setup
-paths, and seven towards RVT on the hold paths, among them a capture
-register and three clock leaf buffers. The record is
+another threshold voltage in place: ten towards LVT or SLVT on the setup
+paths, and seven on the hold paths, where a buffer and three clock leaf
+buffers became RVT and three capture registers LVT. The record is
 [runs/r21_eco.rst](runs/r21_eco.rst), and that of the routed database
 [runs/r20_release.rst](runs/r20_release.rst). Detailed routing is capped
 at iteration 25 and takes 3 hours on this design.
@@ -84,7 +84,8 @@ Release 1.0 is the commit tagged `v1.0`. Its design is run r21's final
 database: RTL frozen at 55ddfe6, and the flow, constraints and
 configuration of commit 29aae23, which later commits leave unchanged.
 `make signoff` at the tagged commit, in the build of run r21 with every
-stage kept by its digest, gave `SIGNOFF PASS` and the own checks above.
+stage kept by its digest, gave `SIGNOFF PASS`, and the own checks gave
+the results above.
 `make handoff` on the same build gives the GDS, the LEF, Liberty for the
 slow and fast corners, the netlist with scan, the SPEF and the SDC of both
 modes, each read back by `make check-views` (`check_views: PASS`), and
@@ -94,9 +95,9 @@ modes, each read back by `make check-views` (`check_views: PASS`), and
 Known limits:
 
 - The design is not signed off. Both power ratios miss (19.7% at idle
-  against 15%, 61.0% at half load against 60%) after three attempts, so
-  `signoff run signoff/attention_score.toml --release` cannot pass while
-  the item stays open.
+  against 15%, 61.0% at half load against 60%) after three attempts.
+  `signoff run signoff/attention_score.toml --release`, which allows
+  nothing open, was not run for that reason.
 - The SRAM macros have typical Liberty views only. Timing through them
   rests on a 10% derate and is an estimate.
 - Synthesis to the tree step ran at commit 8b15262 and routing at d11f228
