@@ -133,6 +133,12 @@ handoff-only check-views`` (``check_views: PASS``), and ``make
 handoff-figures`` gave run r20's insertion delays and interface margins
 to 0.1 ps.
 
+``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` was repeated in the
+same build at commit 0342f62, which changes only documents after 29aae23,
+and is tagged ``v1.0``. It kept every stage by its digest, gave
+``SIGNOFF PASS`` with 27 checks passing and the same figures in
+``runs/signoff.csv``, and the own checks gave the same results.
+
 .. image:: images/r21_final.png
 
 The routed layout of run r21, colored by unit as in the README, with the
