@@ -341,9 +341,13 @@ handoff: final
 # own, so the flow's SDC and views stay untouched. write_timing_model counts
 # the clock port's driving cell into every arc, so the views take the
 # functional constraints with clk undriven. Each corner's timing view is
-# written in a session of its own, since with both corners loaded the fast
-# view takes slow clock-to-output delays. The kit has one extraction model,
-# so one SPEF serves both corners.
+# written in a session of its own, since with two corners loaded the fast
+# view takes slow clock-to-output delays. The flow defines no typical
+# corner, so its files are named here: the kit's TT cell views and the SRAM
+# views. The kit has one extraction model, so one SPEF serves every corner.
+HANDOFF_CORNERS = slow typ fast
+TYP_LIBS        = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
 handoff-only:
 	@mkdir -p $(HANDOFF) $(ABSTRACT_DIR)
 	@[ -f $(SOURCE).odb ] || { echo "handoff: no database $(SOURCE).odb"; exit 1; }
@@ -354,9 +358,9 @@ handoff-only:
 	  constraints/func.sdc > $(VIEWS_SDC)
 	@[ "$$(grep -c -- '\[all_inputs -no_clocks\]' $(VIEWS_SDC))" = 1 ] || \
 	  { echo "handoff: the driving cell line of constraints/func.sdc was not found"; exit 1; }
-	for corner in slow fast; do \
+	for corner in $(HANDOFF_CORNERS); do \
 	  rm -f $(ABSTRACT_DIR)/$(DESIGN)_$$corner.lib; \
-	  $(ORFS) WORK_HOME=$(abspath $(ABSTRACT)) CORNERS=$$corner \
+	  $(ORFS) WORK_HOME=$(abspath $(ABSTRACT)) CORNERS=$$corner $(TYP_LIBS) \
 	    ABSTRACT_SOURCE=$(HANDOFF_STAGE) do-generate_abstract || exit 1; \
 	  cp $(ABSTRACT_DIR)/$(DESIGN)_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
@@ -376,10 +380,14 @@ check-views:
 	  $(HANDOFF) $(SOURCE).odb $(VIEWS_SDC)
 
 # Each bad case alters a copy of the views and must fail the check on the
-# view it spoils: the fast Liberty given as the slow one, and a LEF with one
-# pin moved.
+# view it spoils: the fast Liberty given as the slow one and as the typical
+# one, and a LEF with one pin moved.
+VIEWS_CASES = "views_fast_as_slow.sh:^FAIL: slow op_valid " \
+              "views_fast_as_typ.sh:^FAIL: typ op_valid " \
+              "views_moved_pin.sh:^FAIL: slow LEF pin op_valid "
+
 check-views-selftest:
-	@for item in "views_fast_as_slow.sh:^FAIL: slow op_valid " "views_moved_pin.sh:^FAIL: slow LEF pin op_valid "; do \
+	@for item in $(VIEWS_CASES); do \
 	  case=$${item%%:*}; pattern=$${item#*:}; copy=build/views/selftest/$${case%.sh}; \
 	  rm -rf $$copy; mkdir -p $$copy; \
 	  for file in $(abspath $(HANDOFF))/*; do ln -s $$file $$copy/; done; \

@@ -49,6 +49,7 @@ File                           Content
 =============================  ===================================================
 ``attention_score.lef``        abstract with pins, supply pins and obstructions
 ``attention_score_slow.lib``   timing model at SS, 0.63 V, 100 C
+``attention_score_typ.lib``    timing model at TT, 0.7 V, 25 C
 ``attention_score_fast.lib``   timing model at FF, 0.77 V, 0 C
 ``attention_score.gds``        layout, SRAM cells empty
 ``attention_score.v``          netlist without tap, filler and decap cells
@@ -62,8 +63,10 @@ functional constraints with the ``clk`` port undriven, because the tile's
 clock tree drives that pin. With the BUFx2 driver of the block's constraints
 on ``clk``, the arcs of ``op_valid`` and ``prob_valid`` in the slow model
 moved by 12 to 16 ps on the r10 clock tree database. The data inputs keep
-that driver, as the budgets assume it. The kit has one extraction model, so
-one SPEF serves both corners.
+that driver, as the budgets assume it. The flow itself has no typical
+corner, so the session of the typical model reads the kit's TT cell views
+and the SRAM views, the same files as the power figures of section 8.3.
+The kit has one extraction model, so one SPEF serves all three corners.
 
 The LEF obstructs M1 to M7 over the whole outline and M8 on the block's 14
 supply straps only. M9 holds the supply pins and nothing else. The check
@@ -79,6 +82,17 @@ agreed within 4.5 ps at SS and 2.2 ps at FF. The same check fails on a fast
 model given as the slow one (64.5 ps off on the setup of ``op_valid`` on
 the r10 clock tree database) and on a LEF with one pin moved (``make
 check-views-selftest``).
+
+The typical model was made and checked on a clock tree database with wires
+estimated from placement (``make handoff-only check-views
+HANDOFF_STAGE=4_cts``). The flow writes no GDS at that stage, so the
+layout for that check was streamed from the database with the flow's
+KLayout merge script. The model's check arcs agreed to 0.0 ps and its
+clock-to-output arcs within 3.0 ps, against 4.5 ps at SS and 2.3 ps at FF
+in the same check. A fast model given as the typical one fails the check,
+4.0 to 35.4 ps off on the checks of ``op_valid`` and 100.4 ps off on the
+clock-to-output arc of ``prob_valid``. The typical model has not yet been
+made from a final database.
 
 3 Pin Map
 =========

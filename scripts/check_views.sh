@@ -61,8 +61,8 @@ export VIEWS_DELAY_TOLERANCE=8.0
 # Files
 # ============================================================================
 
-for file in $design.gds $design.lef ${design}_slow.lib ${design}_fast.lib $design.v \
-            ${design}_func.sdc ${design}_shift.sdc; do
+for file in $design.gds $design.lef ${design}_slow.lib ${design}_typ.lib ${design}_fast.lib \
+            $design.v ${design}_func.sdc ${design}_shift.sdc; do
   [ -s "$handoff/$file" ] || fail "no $file in $handoff"
 done
 spef=$handoff/$design.spef
@@ -85,7 +85,7 @@ fi
 # LEF and Liberty in a test top, against the database
 # ============================================================================
 
-for corner in slow fast; do
+for corner in slow typ fast; do
   reference=build/views/reference/$corner.txt
   digest=$( { echo "$database $spef $corner"; stat -L -c '%s %Y' "$database" ${spef:+"$spef"};
               cat "$views_sdc" scripts/check_views_block.tcl scripts/check_views_libs.tcl;

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
-# check_views_libs.tcl  Liberty files of one flow corner
+# check_views_libs.tcl  Liberty files of one corner
 # ----------------------------------------------------------------------------
 
-# The same files as the flow's slow and fast corners: the kit's SS and FF
-# views of every cell group and threshold voltage, and the typical-only
-# SRAM views.
+# The same files as the flow's slow and fast corners and the typical corner
+# of the hand-off: the kit's SS, TT and FF views of every cell group and
+# threshold voltage, and the typical-only SRAM views.
 proc corner_libs {corner} {
   set directory $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typ TT fast FF} $corner]
   set files {}
   foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
     foreach vt {RVT LVT SLVT} {

@@ -121,7 +121,7 @@ from `signoff run signoff/attention_score.toml` counts as signed off.
 | `make place` | synthesis, floorplan and global placement |
 | `make final` | clock tree, hold repair, routing, the ECO stage (grid via stacks in router violation removed, threshold-voltage swaps; repair sessions with a new route only with `ECO_CORNERS="fast slow"`), the final database and GDS |
 | `make signoff` | `make final`, then `signoff run signoff/attention_score.toml` in both modes and the project's own checks on the final database |
-| `make handoff` | GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC in `build/handoff`, each read back by `make check-views` |
+| `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC in `build/handoff`, each read back by `make check-views` |
 | `make handoff-figures` | clock insertion delay and interface margins of the final database at each corner |
 | `make power-report` | power by unit with the macros at their specified figures and both ratios, in `build/power/report.txt` |
 | `make report-timing REPORT_STAGE=4_cts` | setup and hold summary of a stage |
