@@ -13,16 +13,23 @@
 
 set ::balance_buffer     BUFx4_ASAP7_75t_R
 set ::balance_leaf_buffer BUFx8_ASAP7_75t_L
+set ::balance_top_buffer BUFx4f_ASAP7_75t_L
 set ::balance_tolerance  20.0
 set ::balance_longest    24
 
+# Delay for an early gated group goes below its gate, where it switches only
+# while the gate is open, when the enable keeps this margin in ps.
+set ::balance_enable_margin 100.0
+
 # The broadcast bank's inputs come straight from their pins, with no logic
-# in front of the registers. Clocked at the mean, each input needed two
-# hold buffers at the fast corner, which toggle with the bus data in every
-# cycle (0.68 mW of hold buffers at idle in run r17). The bank is aimed
-# 25 ps before the mean instead, within the 58.8 ps allowed for port
-# registers, and its outputs have the slack for it.
-set ::balance_offsets [dict create u_broadcast_stage/u_data_gate/icg -25.0]
+# in front of the registers. Clocked at the mean, each input needed about
+# five hold buffers, which toggle with the bus data in every cycle (1.16 mW
+# in run r18). Aimed 25 ps early through the shared tree, the bank still
+# came out 17 ps after the mean. Its data gate therefore takes its clock
+# from a branch of its own off the root net, delayed to a fixed offset
+# before the target, and no other pass moves the group.
+set ::balance_branches [dict create u_broadcast_stage/u_data_gate/icg -115.0]
+set ::balance_branch_buffer BUFx8_ASAP7_75t_L
 
 # ============================================================================
 # Clock network queries
@@ -131,14 +138,26 @@ proc balance_depth {gate} {
   return $depth
 }
 
-# Target of a gate's group, or of a clock pin's group below its gates
-proc balance_goal {target gate} {
+# Gate of a branch of its own at or above this gate, or {}
+proc balance_branch_gate {gate} {
   while {$gate ne {}} {
-    set name [$gate getName]
-    if {[dict exists $::balance_offsets $name]} {
-      return [expr {$target + [dict get $::balance_offsets $name]}]
+    if {[dict exists $::balance_branches [$gate getName]]} {
+      return $gate
     }
     set gate [balance_gate_above [$gate findITerm CLK]]
+  }
+  return {}
+}
+
+proc balance_fixed {gate} {
+  expr {[balance_branch_gate $gate] ne {}}
+}
+
+# Target of a gate's group, or of a clock pin's group below its gates
+proc balance_goal {target gate} {
+  set branch [balance_branch_gate $gate]
+  if {$branch ne {}} {
+    return [expr {$target + [dict get $::balance_branches [$branch getName]]}]
   }
   return $target
 }
@@ -189,20 +208,28 @@ proc balance_remove_buffer {inst} {
 # A chain of count buffers in front of the given loads of one net, placed
 # beside the first load's pin. A macro's origin lies 42 um from its clock
 # pin, so the pin's own box is used.
-proc balance_insert_chain {net loads count tag} {
+proc balance_insert_chain {net loads count tag {place {}} {first_master {}}} {
   if {$count > $::balance_longest} {
     puts "clock_balance: [$net getName] needs $count buffers, $::balance_longest placed"
     set count $::balance_longest
   }
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::balance_buffer]
-  set box [[lindex $loads 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$place eq {}} {
+    set box [[lindex $loads 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign $place x y
+  }
   for {set index 0} {$index < $count} {incr index} {
     incr ::balance_serial
     set name "clkbal_${tag}_$::balance_serial"
-    set buffer  [odb::dbInst_create $block $master $name]
+    set cell $master
+    if {$index == 0 && $first_master ne {}} {
+      set cell [[ord::get_db] findMaster $first_master]
+    }
+    set buffer  [odb::dbInst_create $block $cell $name]
     set out_net [odb::dbNet_create $block "${name}_net"]
     $out_net setSigType CLOCK
     foreach iterm $loads {
@@ -236,11 +263,13 @@ proc balance_trim {target step} {
   set block [ord::get_db_block]
   dict for {name arrivals} $::balance_gate_regs {
     set gate [$block findInst $name]
+    if {[balance_fixed $gate]} continue
     set late [expr {[balance_mean $arrivals] - [balance_goal $target $gate]}]
     if {$late < $::balance_tolerance} {
       continue
     }
-    set chain [balance_private_delays [[$gate findITerm CLK] getNet]]
+    set chain [concat [balance_below_delays $gate] \
+                      [balance_private_delays [[$gate findITerm CLK] getNet]]]
     set count [expr {min([llength $chain], int(round($late / $step)))}]
     foreach inst [lrange $chain 0 [expr {$count - 1}]] {
       balance_remove_buffer $inst
@@ -296,7 +325,7 @@ proc balance_gates {target step depth} {
   set block [ord::get_db_block]
   dict for {name arrivals} $::balance_gate_regs {
     set gate [$block findInst $name]
-    if {[balance_depth $gate] != $depth} {
+    if {[balance_depth $gate] != $depth || [balance_fixed $gate]} {
       continue
     }
     set early [expr {[balance_goal $target $gate] - [balance_mean $arrivals]}]
@@ -304,11 +333,52 @@ proc balance_gates {target step depth} {
     if {$early < $::balance_tolerance || $count < 1} {
       continue
     }
-    set clock_pin [$gate findITerm CLK]
-    balance_insert_chain [$clock_pin getNet] [list $clock_pin] $count gate
+    set output [[$gate findITerm GCLK] getNet]
+    set room [balance_enable_room $gate]
+    if {$room > $count * $step + $::balance_enable_margin} {
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      balance_insert_chain $output $loads $count below [$gate getLocation] $::balance_leaf_buffer
+    } else {
+      set clock_pin [$gate findITerm CLK]
+      balance_insert_chain [$clock_pin getNet] [list $clock_pin] $count gate
+    }
     incr added $count
   }
   return $added
+}
+
+# Setup slack of a gate's enable at the slow corner, in ps. A delay chain
+# below the gate clocks the gate that much before its registers, and the
+# enable loses the same time.
+proc balance_enable_room {gate} {
+  set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+# Delay buffers of a chain below a gate, nearest the gate first
+proc balance_below_delays {gate} {
+  set found {}
+  set net [[$gate findITerm GCLK] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    if {$load eq "" || ![string match clkbal_below_* [$load getName]]} break
+    lappend found $load
+    set net [[$load findITerm Y] getNet]
+  }
+  return $found
 }
 
 # Early leaf nets, in gated branches and on the free tree
@@ -338,7 +408,9 @@ proc balance_leaves {target step} {
       lappend pins [lindex $item 0]
       lappend arrivals [lindex $item 1]
     }
-    set goal [balance_goal $target [balance_gate_above [lindex $pins 0]]]
+    set gate [balance_gate_above [lindex $pins 0]]
+    if {[balance_fixed $gate]} continue
+    set goal [balance_goal $target $gate]
     set early [expr {$goal - [balance_mean $arrivals]}]
     set count [expr {int(round($early / $step))}]
     if {$early < $::balance_tolerance || $count < 1} {
@@ -539,9 +611,9 @@ proc balance_reattach_far {max_distance} {
 # routes, and the operand entry registers behind two such nets stood 134 ps
 # after the mean once routed. Shorter nets keep the estimate close to the
 # routed delay, so the balancing that follows sees the delays that stay.
-proc balance_split_long {max_distance} {
+proc balance_split_long {max_distance {above_master ""}} {
   set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set limit  [expr {$max_distance * [$block getDbUnitsPerMicron]}]
   set added 0
   foreach net [$block getNets] {
@@ -566,6 +638,10 @@ proc balance_split_long {max_distance} {
       incr sum_y $y
     }
     if {[llength $far] == 0} continue
+    set master $strong
+    if {$above_master ne "" && [balance_gate_above [[$driver getInst] findITerm A]] eq {}} {
+      set master [[ord::get_db] findMaster $above_master]
+    }
     set x [expr {($dx + $sum_x / [llength $far]) / 2}]
     set y [expr {($dy + $sum_y / [llength $far]) / 2}]
     set buffer [odb::dbInst_create $block $master "clksplit_[incr ::balance_serial]"]
@@ -618,65 +694,288 @@ proc balance_prune {net} {
   }
 }
 
-# A gate aimed before the mean moves to a free-tree net within radius um
-# when that saves at least gain ps, counting 0.6 ps for each um of new
-# wire. The tree builder fed the broadcast bank's gate at the west edge from
-# the east half of the tree, through four delay buffers and back across the
-# block, and the bank stood 105 ps after the mean (run r18 trial).
-# Balancing then delays the gate to its target at its own pin. Moved
-# wherever it saves 60 ps, 21 gates left the median 80 ps earlier and the
-# far west groups 77 to 190 ps after it, with the tree builder's shared
-# delay chains above them (second trial).
-proc balance_reattach_gates {radius gain} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set reach [expr {$radius * $dbu}]
-  set ::balance_pruned [dict create]
-  set sources {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [balance_driver $net]
-    if {$driver eq "" || ![balance_is_buffer [$driver getInst]]} continue
-    set buffer [$driver getInst]
-    if {[regexp {clkbal_|clkleaf_|delaybuf} [$buffer getName]]} continue
-    if {[balance_gate_above [$buffer findITerm A]] ne {}} continue
-    set arrival [balance_arrival $buffer Y]
-    if {$arrival eq ""} continue
-    lappend sources [list [$net getName] $buffer $arrival]
+# A branch gate's clock comes from the root net through buffers at most
+# spacing um apart, on a path that runs along the root's edge and then
+# straight to the gate. A buffer that would stand on a macro moves to the
+# nearer side of it. The tree builder had fed the broadcast bank's gate at
+# the west edge from the east half of the tree, through four delay buffers
+# and back across the block, 105 ps after the mean (run r18 trial).
+proc balance_build_branches {root_name spacing} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::balance_branch_buffer]
+  set root   [$block findNet $root_name]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box xMax] + 2 * $dbu}] \
+                              [expr {[$box yMin] - 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
   }
-
-  set moved 0
-  foreach gate [$block getInsts] {
-    if {![balance_is_gate $gate] || ![dict exists $::balance_offsets [$gate getName]]} continue
+  lassign [[[balance_driver $root] getInst] getLocation] rx ry
+  dict for {name offset} $::balance_branches {
+    set gate [$block findInst $name]
     set clock_pin [$gate findITerm CLK]
     set old_net [$clock_pin getNet]
-    if {$old_net eq "NULL" || [balance_gate_above $clock_pin] ne {}} continue
-    set arrival [balance_arrival $gate CLK]
-    if {$arrival eq ""} continue
+    $clock_pin disconnect
+    set ::balance_pruned [dict create]
+    balance_prune $old_net
+
     lassign [$gate getLocation] gx gy
-    set best ""
-    set best_cost [expr {$arrival - $gain}]
-    foreach source $sources {
-      lassign $source name buffer source_arrival
-      if {[dict exists $::balance_pruned $name] || $name eq [$old_net getName]} continue
-      lassign [$buffer getLocation] sx sy
-      set distance [expr {abs($sx - $gx) + abs($sy - $gy)}]
-      if {$distance > $reach} continue
-      set cost [expr {$source_arrival + 0.6 * $distance / $dbu}]
-      if {$cost < $best_cost} {
-        set best $source
-        set best_cost $cost
+    set across [expr {abs($gx - $rx)}]
+    set length [expr {$across + abs($gy - $ry)}]
+    set count  [expr {max(1, int(ceil(double($length) / ($spacing * $dbu))))}]
+    set net $root
+    for {set index 1} {$index <= $count} {incr index} {
+      set along [expr {$length * $index / double($count + 1)}]
+      if {$along <= $across} {
+        set x [expr {$rx + ($gx > $rx ? 1 : -1) * $along}]
+        set y $ry
+      } else {
+        set x $gx
+        set y [expr {$ry + ($gy > $ry ? 1 : -1) * ($along - $across)}]
+      }
+      foreach macro_box $macro_boxes {
+        lassign $macro_box x0 x1 y0 y1
+        if {$y < $y0 || $y > $y1 || $x <= $x0 || $x >= $x1} continue
+        set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+      }
+      set buffer  [odb::dbInst_create $block $master "clkbranch_[incr ::balance_serial]"]
+      set out_net [odb::dbNet_create $block "[$buffer getName]_net"]
+      $out_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out_net
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set net $out_net
+    }
+    $clock_pin connect $net
+    puts [format "clock_balance: %s on a branch of %d buffers from %s, %.1f um" \
+            $name $count $root_name [expr {$length / double($dbu)}]]
+  }
+}
+
+# A point on a macro moves to the nearer side of it, 2 um clear
+proc balance_off_macro {x y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 2 * $dbu}]
+    set x1 [expr {[$box xMax] + 2 * $dbu}]
+    if {$y < [$box yMin] || $y > [$box yMax] || $x <= $x0 || $x >= $x1} continue
+    set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+  }
+  list [expr {int($x)}] [expr {int($y)}]
+}
+
+proc balance_place_buffer {prefix x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_top_buffer] \
+                "${prefix}_[incr ::balance_serial]"]
+  set net    [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[balance_off_macro $x $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Nodes are {x y pin}. Up to fanout nodes share one buffer at their
+# centre. Larger sets are cut into up to fanout parts along their wider
+# extent, so every node sits at the same depth within one level.
+proc balance_top_node {nodes fanout {prefix clktop}} {
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  if {[llength $nodes] > $fanout} {
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $nodes]
+    set parts [expr {min($fanout, int(ceil([llength $sorted] / double($fanout))))}]
+    set parts [expr {max(2, $parts)}]
+    set size [expr {int(ceil([llength $sorted] / double($parts)))}]
+    set children {}
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+      lappend children [balance_top_node [lrange $sorted $start [expr {$start + $size - 1}]] $fanout]
+    }
+    set nodes $children
+    set xs [lmap node $nodes {lindex $node 0}]
+    set ys [lmap node $nodes {lindex $node 1}]
+  }
+  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  set buffer [balance_place_buffer $prefix $x $y]
+  set net [[$buffer findITerm Y] getNet]
+  foreach node $nodes {
+    [lindex $node 2] connect $net
+  }
+  lassign [$buffer getLocation] bx by
+  list $bx $by [$buffer findITerm A]
+}
+
+# Sinks within radius um of each other share a leaf buffer, and the leaf
+# buffers are joined by balance_top_node. Returns the top node.
+proc balance_top_tree {sinks radius fanout prefix} {
+  set limit [expr {$radius * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set items [lsort -integer -index 0 $sinks]
+  set leaves {}
+  while {[llength $items]} {
+    lassign [lindex $items 0] fx fy
+    set group {}
+    set rest {}
+    foreach item $items {
+      lassign $item x y
+      if {[llength $group] < 3 * $fanout && abs($x - $fx) + abs($y - $fy) <= $limit} {
+        lappend group $item
+      } else {
+        lappend rest $item
       }
     }
-    if {$best eq ""} continue
-    lassign $best name buffer source_arrival
-    puts [format "clock_balance: %s moved to %s, about %.1f ps earlier" \
-            [$gate getName] [$buffer getName] [expr {$arrival - $best_cost}]]
-    balance_move_load $clock_pin [$block findNet $name]
-    balance_prune $old_net
-    incr moved
+    set items $rest
+    set x [expr {([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]]) / [llength $group]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]) / [llength $group]}]
+    set buffer [balance_place_buffer clktop_leaf $x $y]
+    set net [[$buffer findITerm Y] getNet]
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    lassign [$buffer getLocation] bx by
+    lappend leaves [list $bx $by [$buffer findITerm A]]
   }
-  return $moved
+  balance_top_node $leaves $fanout $prefix
+}
+
+# The free registers share one delay chain in front of their own tree,
+# which brings their mean to the target. The gates' tree reaches the gates
+# about 350 ps ahead of their registers.
+proc balance_free_root {target step} {
+  set arrivals {}
+  dict for {name values} $::balance_leaf_regs {
+    lappend arrivals {*}$values
+  }
+  set top ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clktop_free_* [$inst getName]]} {
+      set top $inst
+    }
+  }
+  if {$top eq "" || [llength $arrivals] == 0} {
+    return 0
+  }
+  set input [$top findITerm A]
+  set early [expr {$target - [balance_mean $arrivals]}]
+  set count [expr {int(round($early / $step))}]
+  if {$count > 0} {
+    balance_insert_chain [$input getNet] [list $input] $count free
+  } elseif {$count < 0} {
+    set chain [balance_private_delays [$input getNet]]
+    set count [expr {-min([llength $chain], -$count)}]
+    foreach inst [lrange $chain 0 [expr {-$count - 1}]] {
+      balance_remove_buffer $inst
+    }
+  }
+  puts [format "clock_balance: free tree at %+.1f ps from the target, %+d delay cells" \
+          [expr {-$early}] $count]
+  return [expr {abs($count)}]
+}
+
+# The tree above the gates switches in every cycle, also at idle. The tree
+# builder's top tree reached the 24 first-level gates, 118 free registers
+# and six macro buffers through 130 buffers and about 6 mm of wire (run r21,
+# 1.02 mW at idle on placement wires). It is replaced by a small tree of its
+# own, one for the gates and the SRAM buffers and one for the free
+# registers. Branch gates stay where they are. Balancing then delays the
+# early groups. On the free registers' tree, which is delayed as a whole,
+# a key macro came out 39 ps after the mean, and its write data missed hold
+# by 82 ps on global routes (trial of this flow); each macro now gets a
+# chain of its own from the early tree.
+proc balance_rebuild_top {root_name radius fanout} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set root  [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "clock_balance: no net $root_name"
+  }
+  set sinks {}
+  set doomed {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[string match clkbranch_* $name]} continue
+      if {[balance_is_buffer $inst] && ![string match clkleaf_macro_* $name]} {
+        lappend doomed $inst
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      } else {
+        lassign [$inst getLocation] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+  }
+  foreach sink $sinks {
+    [lindex $sink 2] disconnect
+  }
+  foreach inst $doomed {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  set gate_sinks {}
+  set free_sinks {}
+  foreach sink $sinks {
+    set inst [[lindex $sink 2] getInst]
+    if {[balance_is_gate $inst] || [string match clkleaf_macro_* [$inst getName]]} {
+      lappend gate_sinks $sink
+    } else {
+      lappend free_sinks $sink
+    }
+  }
+  set top [balance_top_tree $gate_sinks $radius $fanout clktop_gates]
+  [lindex $top 2] connect $root
+  set top [balance_top_tree $free_sinks $radius $fanout clktop_free]
+  [lindex $top 2] connect $root
+  puts [format "clock_balance: top tree rebuilt, %d buffers removed, %d gates and %d other sinks" \
+          [llength $doomed] [llength $gate_sinks] [llength $free_sinks]]
+}
+
+# Each branch gate's registers are brought to their offset from the target
+# by BUFx4 delay cells at the gate's clock pin, added or taken away. They
+# end at most one cell before it, never after it: at the mean the fast
+# corner's input hold is the narrow side.
+proc balance_tune_branches {target step} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name offset} $::balance_branches {
+    set gate [$block findInst $name]
+    if {![dict exists $::balance_gate_regs $name]} continue
+    set arrival [balance_mean [dict get $::balance_gate_regs $name]]
+    set early [expr {$target + $offset - $arrival}]
+    set count [expr {$early > 0 ? int(floor($early / $step)) : -int(ceil(-$early / $step))}]
+    set clock_pin [$gate findITerm CLK]
+    if {$count > 0} {
+      balance_insert_chain [$clock_pin getNet] [list $clock_pin] $count branch
+    } elseif {$count < 0} {
+      set chain [balance_private_delays [$clock_pin getNet]]
+      set count [expr {-min([llength $chain], -$count)}]
+      foreach inst [lrange $chain 0 [expr {-$count - 1}]] {
+        balance_remove_buffer $inst
+      }
+    }
+    puts [format "clock_balance: %s at %+.1f ps from the target, aimed %+.1f, %+d delay cells" \
+            $name [expr {$arrival - $target}] $offset $count]
+    incr changed [expr {abs($count)}]
+  }
+  return $changed
 }
 
 # Macros join their registers' target through a chain at the clock pin
@@ -740,7 +1039,7 @@ proc balance_isolate_gates {slew_limit {max_distance 0.0}} {
   set limit  [expr {$max_distance * [$block getDbUnitsPerMicron]}]
   set added 0
   foreach inst [$block getInsts] {
-    if {![balance_is_gate $inst]} continue
+    if {![balance_is_gate $inst] || [balance_fixed $inst]} continue
     set clock_pin [$inst findITerm CLK]
     set driver [balance_driver [$clock_pin getNet]]
     if {$driver eq "" || ![balance_is_buffer [$driver getInst]]} continue

@@ -49,6 +49,7 @@ proc eco_late_ports {limit {early_limit 1e9}} {
   foreach inst [$block getInsts] {
     if {![dict exists $names [string map {\\ {}} [$inst getName]]]} continue
     if {![balance_is_register $inst]} continue
+    if {[balance_fixed [balance_gate_above [$inst findITerm CLK]]]} continue
     set arrival [balance_arrival $inst CLK]
     if {$arrival ne "" && ($arrival - $mean > $limit || $mean - $arrival > $early_limit)} {
       lappend late $inst

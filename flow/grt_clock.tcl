@@ -57,7 +57,9 @@ foreach round {1 2} {
   incr added [balance_leaves $target 28]
   incr added [balance_macros $target 28]
   balance_update
-  puts "grt_clock: round $round, $added buffers added, $removed removed"
+  set tuned [balance_tune_branches $target 28]
+  balance_update
+  puts "grt_clock: round $round, $added buffers added, $removed removed, $tuned on branches"
 }
 balance_summary balanced
 

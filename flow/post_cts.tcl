@@ -5,12 +5,14 @@
 set ::balance_serial 0
 balance_port_buffer clk BUFx16f_ASAP7_75t_R
 balance_connect_macros
+balance_rebuild_top clk_root 20.0 4
+balance_build_branches clk_root 50.0
 balance_reattach_far 40.0
 
 # Two passes, since a load more than twice the limit away is still far
 # from the first new buffer.
 foreach pass {1 2} {
-  puts "clock_balance: [balance_split_long 50.0] long clock nets split"
+  puts "clock_balance: [balance_split_long 50.0 BUFx8_ASAP7_75t_L] long clock nets split"
 }
 
 # The tree builder's delay buffers are as large as the rest of its tree,
@@ -53,9 +55,6 @@ read_sdc $::env(PROJECT_SDC)
 balance_update
 balance_summary built
 
-puts "clock_balance: [balance_reattach_gates 60.0 60.0] clock gates moved to a tree net beside them"
-balance_update
-
 # Far and slow gates get their own buffers, and slow buffers a larger size,
 # before balancing as well as after it. Done only afterwards, in a trial of
 # this flow, they left a pattern walker port register 55 ps early.
@@ -80,7 +79,9 @@ puts [format "clock_balance: target %.1f ps" $target]
 # A BUFx4 of a chain adds about 28 ps. The second round takes back
 # buffers where the first overshot.
 proc post_cts_round {round target} {
-  set added [balance_gates $target 28 1]
+  set added [balance_free_root $target 28]
+  balance_update
+  incr added [balance_gates $target 28 1]
   balance_update
   incr added [balance_gates $target 28 2]
   balance_update
@@ -91,7 +92,9 @@ proc post_cts_round {round target} {
   set removed [balance_trim $target 28]
   incr removed [balance_trim_macros $target 28]
   balance_update
-  puts "clock_balance: round $round, $added buffers added, $removed removed"
+  set tuned [balance_tune_branches $target 28]
+  balance_update
+  puts "clock_balance: round $round, $added buffers added, $removed removed, $tuned on branches"
 }
 post_cts_round 1 $target
 post_cts_round 2 $target

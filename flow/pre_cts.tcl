@@ -215,22 +215,25 @@ foreach bterm [$block getBTerms] {
   if {!$single || [llength $chain] == 0 || $driver eq ""} continue
   set logic [$driver getInst]
 
-  # An inverter on a register's output goes beside the register, with any
-  # buffers between them. Between a register at the west edge and a pin at
-  # the east edge the placer may put it anywhere, and in a trial of this
-  # flow it stood in the middle, with a BUFx3 at the register driving the
-  # 125 um between them.
+  # An inverter on a register's output goes beside the register, and any
+  # buffers between them come out. Between a register at the west edge and
+  # a pin at the east edge the placer may put it anywhere, and in a trial
+  # of this flow it stood in the middle, with a BUFx3 at the register
+  # driving the 125 um between them. Beside the register that buffer only
+  # switches with the bus (513 BUFx3 and BUFx5 in run r21).
   if {[string match INV* [[$logic getMaster] getName]]} {
-    set between [list $logic]
+    set buffers {}
     set source [balance_driver [[$logic findITerm A] getNet]]
-    while {$source ne "" && [balance_is_buffer [$source getInst]]} {
-      lappend between [$source getInst]
+    while {$source ne "" && [balance_is_buffer [$source getInst]]
+           && [llength [[[[$source getInst] findITerm Y] getNet] getITerms]] == 2} {
+      lappend buffers [$source getInst]
       set source [balance_driver [[[$source getInst] findITerm A] getNet]]
     }
     if {$source ne "" && [balance_is_register [$source getInst]]} {
-      foreach inst $between {
-        $inst setLocation {*}[[$source getInst] getLocation]
+      foreach inst $buffers {
+        balance_remove_buffer $inst
       }
+      $logic setLocation {*}[[$source getInst] getLocation]
     }
   }
 
@@ -254,11 +257,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "pre_cts: $shortened output wires driven by one BUFx6f beside their logic"
 
-# Output wires longer than 110 um get BUFx6f repeaters at even steps, each
+# Output wires longer than 150 um get BUFx6f repeaters at even steps, each
 # moved to the nearer edge of a macro it would stand on. A single BUFx6f
 # over 145 um left more than 500 ps of slew at the broadcast output pins in
-# run r17, and from the bank at the west edge a wire runs about 280 um, which
-# gets two repeaters, in the lane 0 and lane 1 channels.
+# run r17, where the routes detoured through the south band on M2 and M3.
+# On M6 alone, about 140 um is within the slew limit, so a wire of about
+# 280 um from the bank at the west edge gets one repeater, at the middle.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
@@ -279,7 +283,7 @@ foreach bterm [$block getBTerms] {
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   lassign [$port_buffer getLocation] bx by
-  set count [expr {int((abs($px - $bx) + abs($py - $by)) / (110.0 * $dbu))}]
+  set count [expr {int((abs($px - $bx) + abs($py - $by)) / (150.0 * $dbu))}]
   if {$count < 1} continue
   incr repeated
   set upstream $port_buffer
