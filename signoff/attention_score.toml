@@ -36,6 +36,18 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ============================================================================
+# Clock offsets
+# ============================================================================
+
+# The broadcast bank's data registers take their inputs straight from the
+# west pins, with a hold budget of 0 ps against the mean arrival. They are
+# clocked about 115 ps before the median at SS, so those inputs meet hold
+# with no delay cells, and both sides still meet their 530 ps budgets.
+[[timing.offset]]
+name   = ["u_broadcast_stage/data_q*"]
+reason = "broadcast bank clocked early so that its inputs meet the 0 ps hold budget without delay cells; the inputs and outputs keep their 530 ps budgets against the mean"
+
+# ============================================================================
 # Modes
 # ============================================================================
 
