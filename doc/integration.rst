@@ -173,6 +173,23 @@ The broadcast stage is one register stage on ``clk``. ``bcast_out_valid`` is
 the core reset with the rest of the block, so the block adds exactly one
 cycle to the broadcast bus.
 
+The 512 data registers of the broadcast stage are clocked earlier than the
+rest of the block, so that their inputs meet the 0 ps hold side without
+delay cells. Both broadcast budgets hold against the mean as for every
+other port, so a tile that times the block through its Liberty views needs
+nothing more. A tile timed flat sees these registers earlier than the mean
+by the offset below, which its flops that drive ``bcast_in_data`` gain in
+hold and lose in setup, and its flops that take ``bcast_out_data`` gain in
+setup and lose in hold.
+
+======  ===========================  =========================================
+Corner  Offset from the mean (ps)    Source
+======  ===========================  =========================================
+SS      121.2                        global-route database of the run that
+                                     introduced the offset
+FF      79.4                         same
+======  ===========================  =========================================
+
 5 Clocks
 ========
 

@@ -706,11 +706,13 @@ pins lie above the east region, over the register interface. Signals use M2 to
 M7, and M8 and M9 carry only power.
 
 Each broadcast input runs a few micrometers from its pin through the input
-buffer to its register. The register's output inverter stands beside it
-and drives a BUFx6f, and two BUFx6f repeaters, in the lane 0 and lane 1
-channels at about one third and two thirds of the way, drive the rest of
-the wire to the east pin. A single BUFx6f over 145 um left more than 500 ps
-of slew at the output pins in run r17. The bus toggles in every workload, so its drivers count
+buffer to its register. The register's output inverter stands beside it,
+driven straight from the register, and drives a BUFx6f. One BUFx6f
+repeater, at the edge of the lane 1 key macro about half way across,
+drives the rest of the wire to the east pin, so each segment is about
+140 um of M6. A single BUFx6f over 145 um left more than 500 ps of slew at
+the output pins in run r17, where the routes detoured through the south
+band on M2 and M3. The bus toggles in every workload, so its drivers count
 fully in the idle power. Run r13 had BUFx2 input buffers beside a bank in
 the middle, and the repair after global routing added 1,333 repeaters of up
 to BUFx16f, which took 2.35 mW at idle. Run r17 had one BUFx6f at each end
@@ -782,12 +784,34 @@ slow corner. A port path has no common clock path, so every port path pays
 this in setup, and each 100 ps of insertion costs about 10 ps of every port
 budget. Hold repair covers the internal paths.
 
-The broadcast bank's data group is aimed 25 ps before the mean. Its inputs
-reach the registers straight from their pins, so a bank clocked at the mean
-needs hold buffers on every input, and these toggle with the bus data in
-every cycle. The earlier clock costs input setup slack and output hold
-slack, and both paths have hundreds of picoseconds to spare. The valid
-register is on the free tree and is not aimed early.
+The broadcast bank's data registers are clocked 115 ps before the median
+arrival at the slow corner, through a branch of their own from the root.
+Their inputs reach them straight from their pins, so a bank clocked at the
+mean needs hold buffers on every input, and these toggle with the bus data
+in every cycle. At the mean, with placement wires, an input missed hold by
+78 ps at SS and by 40 ps at FF, where each input pays the 5% derate of
+both clock paths, the hold time and 10 ps of uncertainty. The tree step of
+run r21's flow put six BUFx2 on each input (3,072 cells). On the global
+routes of run r22 the bank stood 121.2 ps before the mean at SS and
+79.4 ps before it at FF, and with no added cell the inputs kept 65.5 ps of
+hold slack at SS and 25.6 ps at FF. The offset costs as much input setup
+slack and output hold slack, and on the same routes the inputs kept
+351.6 ps of setup slack at SS and the outputs 65.3 ps of hold slack at
+FF. The offset is larger than the
+58.8 ps that port registers may stand from the mean, so the bank is listed
+as an offset group in the sign-off configuration, and the integration
+notes give it to the tile. Aimed 25 ps early through the shared tree, the
+bank still came out 17 ps after the mean in run r18. The valid register is
+on the free tree and is not clocked early.
+
+The tree above the gates switches in every cycle, at idle too. At the
+tree step of run r24 the tree builder's top tree held 114 buffers, which
+step 3 removes. The trees of step 3 have 64 buffers and 14 halfway
+buffers, and with their delay chains the network above the gates took
+0.67 mW at idle on placement wires, against 1.02 mW at the same step of
+run r21's flow. The delay that the early gated groups need sits below
+their gates where the enables allow it, where it switches only while the
+gate is open.
 
 Clock pins must see at most 60 ps of slew at the typical corner. A leaf
 buffer drives registers within 40 um, and a gate or macro clock pin gets a
@@ -817,14 +841,20 @@ Step    Action
         chains of delay buffers.
 3       ``clk`` drives a BUFx16f root buffer placed at its pin. Each SRAM
         clock pin gets a buffer of its own at the pin, on the free clock net
-        of its unit's gate. Registers more than 40 um from their leaf buffer
-        get a buffer beside them, driven from the nearest clock net below the
-        same gate. Where a clock net's loads lie more than 50 um from its
-        driver, a BUFx12f halfway takes those loads over, in two passes.
-        The broadcast bank's gate moves to another free-tree net within
-        60 um when that saves at least 60 ps at the slow corner, counting
-        0.6 ps for each um of new wire, and buffers left without loads are
-        removed.
+        of its unit's gate. Every buffer between the root and the first
+        gates, the free registers and the SRAM buffers is then removed, and
+        two trees of LVT BUFx4f take their place, one for the 23 first-level
+        gates other than the broadcast bank's and the six SRAM buffers, and
+        one for the free registers. In each,
+        sinks within 20 um of each other share a leaf buffer, and the leaf
+        buffers are joined to the root in groups of up to four. The
+        broadcast bank's gate gets a branch of its own from the root net,
+        LVT BUFx8 at most 50 um apart along the north edge and down to the
+        gate. Registers more than 40 um from their leaf buffer get a buffer
+        beside them, driven from the nearest clock net below the same gate.
+        Where a clock net's loads lie more than 50 um from its driver, a
+        buffer halfway takes those loads over, in two passes, an LVT BUFx8
+        above the gates and an LVT BUFx12f below them.
 4       The tree builder's delay buffers that drive a single buffer within
         20 um become RVT BUFx4, and the others keep their size. Gates more
         than 30 um from their leaf buffer, or whose clock pin sees more than
@@ -833,15 +863,23 @@ Step    Action
         give more than 65 ps at a register, gate or macro clock pin, or more
         than 90 ps at the input of another tree buffer, become LVT BUFx12f.
         Delay chains that feed only late groups are removed against the
-        median, and early groups get chains of RVT BUFx4 up to the median:
-        at the gate's clock pin for a gate, in front of the leaf buffer for
-        a leaf, and at the clock pin for a macro. Two rounds of this
-        balancing follow.
+        median, and early groups get chains of RVT BUFx4 up to the median.
+        The free registers share one chain in front of their tree. A gate's chain goes between its output and its loads,
+        ending in an LVT BUFx8, when the gate's enable keeps 100 ps of
+        setup slack beyond the chain's delay at the slow corner, and at its
+        clock pin otherwise. A leaf's chain goes in front of its leaf
+        buffer, and a macro's at its clock pin. The broadcast bank's
+        branch gains or loses RVT BUFx4 at the gate's clock pin, one for
+        each 28 ps, so that its registers stand at least 115 ps and at
+        most 143 ps before the median. No pass but this one adds or removes delay on
+        that branch, and the upsizing of slow buffers is followed by it
+        in every round. Two rounds of this balancing follow.
 5       The buffering and upsizing of step 4 are repeated and a third round
         of balancing follows. Scan chains are reordered by clock leaf, with
         the two leaves nearest the mean arrival at the chain's ends, because
-        a chain's first and last flops are port registers. Port registers,
-        those of the scan ports among them, more than 30 ps after the mean
+        a chain's first and last flops are port registers. Port registers
+        outside the broadcast bank, those of the scan ports among them,
+        more than 30 ps after the mean
         arrival at the slow corner, or more than 40 ps before it, move to the
         nearest clock net within 30 um in their own gate domain whose
         registers are clocked within 15 ps of the mean, or else within
@@ -858,8 +896,9 @@ Step    Action
 7       After global routing, the upsizing and two rounds of the balancing
         of step 4 and the port register pass of step 5 run again on
         global-route parasitics, each change routed before timing is
-        updated, and the block is routed again. Port registers more than
-        45 ps from the mean on those routes then move once more. Slew and capacitance are
+        updated, and the block is routed again. Port registers outside the
+        broadcast bank more than 45 ps from the mean on those routes then
+        move once more. Slew and capacitance are
         then repaired to a 30% margin with BUFx6f and smaller, then setup to a margin of 25 ps and
         hold on global-route parasitics, keeping 20 ps of setup slack, with
         ``axi_clk``'s paths left out of hold repair. A session of the fast corner alone then repairs the
