@@ -1003,6 +1003,89 @@ reciprocal's normalization (``rtl/reciprocal.v``), which need a row sum of
 128 or more, and no case reaches one, and the test-mode bypass of ``rtl/reset_sync.v``, which only scan
 tests use. Coverage runs in every continuous-integration build.
 
+9.1 Surviving mutants
+---------------------
+
+The mutant check of the sign-off leaves two control mutants that no testbench
+run catches. Each was simulated in Icarus Verilog beside the unmutated RTL,
+with the same stimulus and every output compared in every cycle. For
+mutant 108 the walker was also checked with a PDR proof on
+``rtl/pattern_walker.v`` alone. The two are listed below.
+
+======  ====================================  ================================
+Mutant  Change                                First port difference
+======  ====================================  ================================
+91      reset term of the read capture gate   ``prob_stats[15:8]`` with
+        enable of ``u_key_store_1``           ``prob_valid`` low, after the
+        (``rtl/key_store.v``) stuck at 0      core reset of sequence A
+108     ``issue_over`` of                     none with a lawful pattern
+        ``u_pattern_walker``                  stream, ``pat_ready`` early in
+        (``rtl/pattern_walker.v``) stuck at   sequence B, whose fetcher breaks
+        0                                     the stream rule
+======  ====================================  ================================
+
+Mutant 91 keeps lane 1's key capture register from loading in the cycles of
+a core reset. Because the reset opens every clock gate (section 5.2), lane 1,
+the scale stage, the normalizer recurrence, the row entries and the
+probability port register load in each reset cycle, so the capture
+register's value reaches ``prob_stats`` after about 13 reset cycles and
+stays there until the next row ends. The operand port registers also load
+``op_data`` in each reset cycle, and it becomes the query of lane 1 during
+the reset. Sequence A is the shortest found.
+
+1. Both domains are reset at power-on, and ``SCALE`` and ``LENGTH`` keep
+   their reset values.
+2. The operand stream carries token 0 half 0 with ``op_head`` (every element
+   ``0x38``), token 1 half 0 and half 1 (``0x40``), one query row (``0x38``)
+   and the first key beat of a new head, token 0 half 0 with ``op_head``
+   (``0x00``).
+3. The pattern stream carries one beat of two indices, both 1, with the row
+   end. Lane 1 reads token 1, and the new head's key beat is written after
+   the row has been issued.
+4. After the row's probability beat has been taken, ``op_data`` is held at
+   ``0x48`` in every element with ``op_valid`` low, and ``rst_n`` is held low
+   for 16 cycles.
+
+The mutant then shows a row maximum of ``0x5C`` in ``prob_stats[15:8]``. The
+unmutated value comes from the key macro's read output after an idle cycle.
+If that output holds its last value, here the old low half of token 0 read
+by the new head's write, the unmutated design shows ``0x2E`` from the third
+cycle after ``rst_n`` rises. If it goes to zero, the unmutated design shows
+``0x17``, and the two differ from the cycle in which ``rst_n`` rises. The
+kit's macro model drives X after an idle cycle, so with that model the
+unmutated value is undefined. ``prob_valid`` stays low in both designs, and
+the testbench reads a beat only while ``prob_valid`` is high.
+
+Mutant 108 removes the over-limit term from the walker's issue check
+(section 3.4), which leaves only the 4-bit room compare, and that compare
+wraps above 15. With a lawful pattern stream (``doc/interface.rst``,
+section 2) and ``scan_en`` and ``test_mode`` low, ``issue_wait`` never
+exceeds ``ISSUE_LIMIT`` (11) once a core reset has acted, so the term never
+decides a hold. The proof left ``bank_busy``, ``query_complete``, ``active_length``
+and the core reset free, so it holds in the block. A fetcher that changes a
+waiting beat can get past the limit, because the hold is decided from the
+beat it sees waiting. Every row end loads its bank's pass wait with at least
+its issue time plus 12 and ``issue_wait`` with its issue time less 2. While
+the pass wait is below its limit of 511 cycles, ``issue_wait`` can therefore
+exceed 11 only with ``pass_late`` true or with the pass wait at exactly 26.
+In the violating runs the term decided a hold alone only after the estimate
+had reached 511. Sequence B is the shortest found.
+
+1. The operand stream carries one key token and 962 query rows.
+2. The pattern stream carries 961 row ends of one beat each, with one index
+   each except the last, which holds seven (five or more are needed). Each
+   is offered with its row-end flag clear, and the flag is set in the cycle
+   in which ``pat_ready`` is high, which breaks the stream rule.
+3. One lawful row-end beat of one index follows at once and waits for
+   ``pat_ready``.
+
+The estimate reaches 511 during the violating rows. About 490 cycles after
+the last of them, with ``issue_wait`` at 12, the mutant raises ``pat_ready``
+and takes the lawful beat three cycles before the unmutated design does. The
+shorter runs of this pattern that were simulated showed no difference.
+
+The testbench does not run either sequence yet.
+
 10 RTL Freeze
 =============
 
