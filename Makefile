@@ -55,7 +55,7 @@ ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/gr
                   flow/fastroute.tcl flow/drt_fix.tcl
 ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_vias.tcl flow/eco_vt.tcl \
                   flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_ports.tcl \
-                  flow/clock_balance.tcl
+                  flow/clock_balance.tcl flow/eco_clock.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
 
 # A stage is redone when the digest of its inputs' content differs from the
@@ -170,8 +170,10 @@ route: cts
 # corner and setup and hold at the slow one, each on parasitics extracted in
 # the session before. It is empty by default: on run r11 the router stopped
 # three times with DRT-1231 there, and on run r20 one incremental route
-# worked through the whole die. Last, cells on the paths that still miss
-# change threshold voltage in place (flow/eco_vt.tcl), which needs no route.
+# worked through the whole die. Then the clock cells that feed only port
+# registers late against the mean take a faster threshold voltage
+# (flow/eco_clock.tcl), and last, cells on the paths that still miss change
+# threshold voltage in place (flow/eco_vt.tcl). Neither needs a route.
 ECO_CORNERS ?=
 
 eco: route
@@ -192,7 +194,9 @@ eco: route
 	  done; \
 	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_vt || exit 1; \
-	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef ECO_OUT=$$results/5_4_eco_vt.odb \
+	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef ECO_OUT=$$results/5_4_eco_clock.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock || exit 1; \
+	  $(ORFS) ECO_IN=$$results/5_4_eco_clock.odb ECO_SPEF=$$results/5_4_eco_vt_in.spef ECO_OUT=$$results/5_4_eco_vt.odb \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt || exit 1; \
 	  cp $$results/5_4_eco_vt.odb $(RESULTS)/5_4_eco.odb && \
 	  cp $$results/5_4_eco_vt.odb $(RESULTS)/5_route.odb,\

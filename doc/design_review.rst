@@ -17,7 +17,7 @@ changed the clock architecture in run r10 and was reviewed again in the same
 way, which added the cases CR-1 to CR-7. The move of the broadcast bank to
 the west edge in run r18 (specification sections 7.2 and 7.4) was reviewed
 in the same way from the requirements and those sections, which added the
-cases BR-1 to BR-8. The power recovery of runs r22 to r24 (the broadcast
+cases BR-1 to BR-8. The power recovery of runs r22 to r25 (the broadcast
 bank's clock branch, the flow's own tree above the gates with delay below
 them, and one repeater on each broadcast output) changed sections 7.2 and
 7.4 and was reviewed in the same way from the requirements and sections 5,
@@ -282,13 +282,13 @@ or run that covers it.
        with RVT cells and below zero with LVT, against the "hundreds of
        picoseconds" that section 7.4 claimed.
      - moderate
-     - Measured instead of estimated. On global routes of run r22 the bank
+     - Measured instead of estimated. On global routes of run r23 the bank
        stood 79.4 ps before the mean at FF, and the worst output hold slack
        was +65.3 ps there (+129.1 ps at SS), with input hold +25.6 ps at FF.
-       Run r24's removal of one repeater and the inverter's buffer is
+       Run r25's removal of one repeater and the inverter's buffer is
        judged on its own global routes and at sign-off. Section 7.4 now
        gives the measured margins.
-     - output hold at FF, runs r22 and r24, sign-off ``slack``
+     - output hold at FF, runs r23 and r25, sign-off ``slack``
    * - PR-2
      - The bank's 512 registers are 6% of all registers, so clocking them
        120 ps early moves the mean that every port budget counts from by
@@ -299,7 +299,7 @@ or run that covers it.
        the mean of all registers, bank included, as sign-off does, so the
        shift is seen and corrected there. The bank is left out of the 5% to
        95% spread reported in the records.
-     - port skew at sign-off, run r24
+     - port skew at sign-off, run r25
    * - PR-3
      - The offset had no tolerance, was given from the median at SS alone,
        and later passes could upsize the branch's buffers without
@@ -309,11 +309,11 @@ or run that covers it.
        tuning follows every upsizing round at the tree step and on global
        routes, and the integration notes give the offset from the mean at
        SS and FF. The optional ECO sessions of step 8 are off.
-     - clock report of run r24
+     - clock report of run r25
    * - PR-4
      - Step 7's second port register move did not exclude the bank, whose
        registers all stand beyond its 45 ps window.
      - minor
      - The flow already left the bank out (``flow/eco_ports.tcl``), and
        section 7.4 now says so in step 7 as in step 5.
-     - ``grt_clock`` log of run r24
+     - ``grt_clock`` log of run r25

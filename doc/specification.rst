@@ -792,7 +792,7 @@ in every cycle. At the mean, with placement wires, an input missed hold by
 78 ps at SS and by 40 ps at FF, where each input pays the 5% derate of
 both clock paths, the hold time and 10 ps of uncertainty. The tree step of
 run r21's flow put six BUFx2 on each input (3,072 cells). On the global
-routes of run r22 the bank stood 121.2 ps before the mean at SS and
+routes of run r23 the bank stood 121.2 ps before the mean at SS and
 79.4 ps before it at FF, and with no added cell the inputs kept 65.5 ps of
 hold slack at SS and 25.6 ps at FF. The offset costs as much input setup
 slack and output hold slack, and on the same routes the inputs kept
@@ -805,7 +805,7 @@ bank still came out 17 ps after the mean in run r18. The valid register is
 on the free tree and is not clocked early.
 
 The tree above the gates switches in every cycle, at idle too. At the
-tree step of run r24 the tree builder's top tree held 114 buffers, which
+tree step of run r25 the tree builder's top tree held 114 buffers, which
 step 3 removes. The trees of step 3 have 64 buffers and 14 halfway
 buffers, and with their delay chains the network above the gates took
 0.67 mW at idle on placement wires, against 1.02 mW at the same step of
@@ -821,7 +821,7 @@ The tree is built in the steps listed below, by ``flow/pre_cts.tcl``,
 ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``,
 ``flow/slow_repair.tcl``, ``flow/shift_hold.tcl``, ``flow/grt_repair.tcl``,
 ``flow/grt_hold.tcl``, ``flow/grt_shift_hold.tcl``, ``flow/eco_repair.tcl``,
-``flow/eco_ports.tcl`` and ``flow/eco_vt.tcl``,
+``flow/eco_ports.tcl``, ``flow/eco_clock.tcl`` and ``flow/eco_vt.tcl``,
 around the flow's tree builder, and by ``flow/grt_clock.tcl`` after global
 routing.
 
@@ -914,6 +914,10 @@ Step    Action
         buffers in front of their data pin. Hold is then repaired at the fast corner, and setup
         and hold in a session of the slow corner alone.
 9       Last, on the extracted routed database with both corners loaded,
+        the clock buffers and gates on the path to any port register more
+        than 45 ps after the mean arrival at the slow corner take the next
+        faster threshold voltage, each only when every register behind it
+        stands at least 10 ps after the mean. Then
         data cells on every path of ``clk`` within 5 ps of a setup miss at
         the slow corner take the next faster threshold voltage, the
         slowest stage first, and on every path within 3 ps of a hold miss
