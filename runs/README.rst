@@ -233,3 +233,43 @@ the specification's uncertainty. Area is the core.
      - 0
      - 41,025
      - ``r21_eco.rst``
+   * - r22
+     - 3f57d66 (release 1.0 flow, rebuilt)
+     - global route
+     - +19.1
+     - 0
+     - +11.1
+     - 0 on every layer
+     - not routed
+     - 41,025
+     - ``r25_power.rst``
+   * - r23
+     - r22 with the bank's clock branch
+     - global route
+     - -6.7
+     - see record
+     - +13.5
+     - 0 on every layer
+     - not routed
+     - 41,025
+     - ``r25_power.rst``
+   * - r24
+     - r23 with the flow's own top tree
+     - global route repair (stopped, RSZ-0060)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - 41,025
+     - ``r25_power.rst``
+   * - r25
+     - 355555c
+     - global route (+22.9 setup); routing in progress
+     - +22.9
+     - 0
+     - +11.5
+     - 0 on every layer
+     - pending
+     - 41,025
+     - ``r25_power.rst``

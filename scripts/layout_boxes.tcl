@@ -18,8 +18,7 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set unit macro
-  } elseif {[string match "ICG*" $name] || [string match "*clkbuf*" [$inst getName]] \
-              || [string match "clkbuf*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
+  } elseif {[string match "ICG*" $name] || [string match "clk*" [$inst getName]]} {
     set unit clock
   } else {
     set unit [lindex [split [$inst getName] /] 0]
