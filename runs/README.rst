@@ -64,7 +64,7 @@ the specification's uncertainty. Area is the core.
      - 41,032
      - ``r04_global_route.rst``
    * - r05
-     - see record
+     - not recorded
      - placement (power, scan)
      - not timed
      - not timed
@@ -74,7 +74,7 @@ the specification's uncertainty. Area is the core.
      - 41,032
      - ``r05_power_and_scan.rst``
    * - r06
-     - see record
+     - not recorded
      - detailed route, iteration 1 (stopped)
      - -9.5
      - -14.4
@@ -247,7 +247,7 @@ the specification's uncertainty. Area is the core.
      - r22 with the bank's clock branch
      - global route
      - -6.7
-     - see record
+     - not recorded
      - +13.5
      - 0 on every layer
      - not routed

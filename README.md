@@ -68,6 +68,15 @@ have missed it, and the broadcast bus, which toggles with random data in
 every workload, takes most of the idle power. The item stands in
 [signoff/pending](signoff/pending) with its figure.
 
+Power recovery in progress: runs r22 to r25 clock the broadcast bank
+early on a branch of its own (no hold cells on the bus inputs), replace
+the tree above the clock gates with two small trees of the flow's own, and
+drive each broadcast output through three cells instead of five. On
+global routes run r25 gives 14.0% at idle and 58.2% at half load, against
+18.7% and 60.5% for release 1.0's flow at the same stage
+([runs/r25_power.rst](runs/r25_power.rst)). These figures are estimates
+before routing, and the table above still comes from run r21.
+
 The ECO stage of `make final` closed the last timing and routing misses of
 run r20 without a new route. It removed the one grid via stack that the
 router had left 15 nm from a signal wire on M3, and swapped 17 cells to
@@ -131,3 +140,11 @@ from `signoff run signoff/attention_score.toml` counts as signed off.
 
 Each flow stage is redone when the content of its inputs changes. Runs and
 their records are in [runs/](runs/README.rst).
+
+A rebuild from a clean clone is `make signoff NUM_CORES=14`. The stages
+repeat exactly only at a fixed thread count, and the records name the
+count of each run. On this machine (15 cores, 48 GB) synthesis to global
+placement takes about 6 minutes, the tree step 15, global routing and its
+repairs about 35, detailed routing about 3 hours at 14 threads (36 GB),
+the ECO stage and finish about 25 minutes, and the sign-off run with the
+own checks about 75 minutes, so a whole run takes about 5 hours.
