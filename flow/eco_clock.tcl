@@ -121,6 +121,32 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$changed == 0} break
 }
 
+# Slow edges inside the tree
+# A halfway buffer of the tree above the gates drove loads on both sides of
+# it, one 157 um away, with 366 ps of slew at the slow corner against the
+# 320 ps of the Liberty limit (run r25). Its driver takes the next faster
+# threshold voltage, which drives harder on the same wire.
+set slew_limit 290.0
+foreach inst [$block getInsts] {
+  if {![balance_is_buffer $inst] && ![balance_is_gate $inst]} continue
+  set pin [expr {[balance_is_gate $inst] ? "CLK" : "A"}]
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set slew [get_property [get_pins [$inst getName]/$pin] slew_max_rise]
+  if {$slew eq "" || $slew < $slew_limit} continue
+  set driver [balance_driver $net]
+  if {$driver eq ""} continue
+  set master [faster_master [$driver getInst]]
+  if {$master eq "NULL"} {
+    note [format "%s sees %.1f ps, and its driver has no faster cell" [$inst getName] $slew]
+    continue
+  }
+  note [format "%s sees %.1f ps, driver %s to %s" [$inst getName] $slew \
+          [[$driver getInst] getName] [$master getName]]
+  [$driver getInst] swapMaster $master
+  incr swapped
+}
+
 set mean [eco_mean_arrival]
 note [format "%d clock cells swapped, %d port registers still more than 58.8 ps after the mean" \
         $swapped [llength [eco_late_ports 58.8]]]

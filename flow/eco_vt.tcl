@@ -29,7 +29,9 @@ foreach clock [all_clocks] {
 }
 
 set block        [ord::get_db_block]
-set setup_margin 5.0
+# Sign-off's own extraction of the final database put run r25's setup
+# slack 7.3 ps below this session's figure.
+set setup_margin 12.0
 set hold_margin  3.0
 set report_file  $::env(REPORTS_DIR)/5_4_eco_vt.rpt
 set report       [open $report_file w]
