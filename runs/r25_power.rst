@@ -148,3 +148,112 @@ The same spread cost setup on global routes. Setup repair started at
 -114.9 ps there, against -72.4 ps in run r22, on paths from the key
 stores' capture registers and the lanes' last stages, whose groups stood
 on opposite sides of the target, and ended at +22.9 ps.
+
+Routing, ECO and sign-off of run r25
+====================================
+
+``make final NUM_CORES=14`` routed run r25 from its tree step (``make cts
+NUM_CORES=8``). The route stage took 84 minutes, global routing and its
+repairs about 40 and the detailed router 44, against about 3 hours for
+release 1.0's flow. It ended with no violation, so ``flow/eco_vias.tcl``
+removed no grid shape and the grid stands as designed. Global routing had
+no overflow on any layer, at 24.9% of the capacity (25.9% in run r22).
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_vias: 0 grid shapes removed, 0 violations left
+
+In the ECO stage ``flow/eco_clock.tcl`` found 428 port registers more than
+45 ps after the mean on the extracted routes and moved 70 clock cells below
+the operand entry gates from LVT to SLVT, after which none was. The earlier
+capture clock of the entry registers cost setup on the operand inputs, and
+``flow/eco_vt.tcl`` took the worst slack at SS from -51.0 ps to +13.0 ps
+with 44 swaps, and the worst hold at FF from -4.4 ps to +1.5 ps with 8.
+
+``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` first ran with a setup
+margin of 5 ps in the swaps, and sign-off's own extraction found -2.1 ps on
+8 operand input paths (``op_data[112]`` to ``entry1_data[112]``), 7.3 ps
+below the ECO session's figure. With a margin of 12 ps setup passed. The
+second run at commit 1fe7f9c gave:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+           note: 512 listed registers are not held to the mean arrival
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst clktop_29/A 0.3613 ns (at most 0.32)
+   SIGNOFF FAIL attention_score (not signed off): 27 passed; failed: electrical
+   PASS  cells
+   PASS  reset-xcheck
+   PASS  scan-flush
+   PASS  power-ratio
+   PASS  floorplan
+
+The pin that misses is the input of a leaf of the flow's tree above the
+gates. The halfway buffer ``clksplit_132`` stands at x = 174 um and drives
+three tree buffers at x = 17, 208 and 272 um, since step 3 moves every far
+load of a net to one buffer halfway to their centre, whichever side they
+lie on. A faster driver took 5 ps off (366 to 361 ps at SS), because the
+wire sets the edge. A repeater on that wire, with a route of the two nets
+it changes (``flow/eco_slew.tcl``), was started on the same database; its
+detailed route worked through the whole die again. The fix in the flow is
+to split far loads by side in step 3.
+
+Power of run r25
+================
+
+The project's power check on run r25's final netlist with its SPEF gave:
+
+::
+
+   power (mW)                     full_load   half_load        idle
+   broadcast stage                    0.544       0.548       0.545
+   clock network                      4.877       3.019       0.999
+   ungated flops                      0.142       0.131       0.120
+   rest of the logic                 23.346      13.167       2.429
+   leakage                            0.050       0.051       0.071
+   standard cells                    28.959      16.917       4.163
+   idle         / full_load    14.4%   limit  15.0%   pass
+   half_load    / full_load    58.4%   limit  60.0%   pass
+
+The table below compares the idle figures of the groups that the three
+causes address, in mW at the typical corner, on run r21's final netlist
+and run r25's.
+
+=============================================  ===========  ===========
+Group at idle                                  Run r21      Run r25
+=============================================  ===========  ===========
+standard cells                                 6.058        4.163
+clock network                                  1.341        0.999
+hold cells of the whole block                  1.145        0.022
+broadcast registers and inverters              0.706        0.545
+bus output drivers and repeaters (r21: r18)    2.476        2.229
+=============================================  ===========  ===========
+
+In run r25 the clock network at idle splits into the tree above the gates
+(0.79 mW, of which the tree buffers 0.30, the halfway buffers 0.18 and the
+SRAM clock chains 0.15), the clock gates (0.01) and the branches below the
+gates (0.20), nearly all of it the broadcast bank's tree, which is open in
+half the cycles. The bus's output wires hold 33.7 pF on the final
+extraction, whose switching at 0.25 transitions a cycle is 1.76 mW, and its
+cells take 2.26 mW, 1.29 times that. The block holds 6,827 hold cells
+(run r21's flow: 7,017 on global routes), and none on a broadcast input.
+They take 0.29 mW at full load and 0.022 mW at idle.
+
+Not done or unchecked
+=====================
+
+- The idle clock network is 1.0 mW, not the 0.6 mW aimed for. The SRAM
+  clock chains (33 cells, 0.15 mW) and the halfway buffers (0.18 mW) are
+  the next items, and the far loads of a halfway buffer should be split by
+  side.
+- Idle is 14.4%, inside the specification's 15% and above the 14% aimed
+  for as margin. Half load is 58.4%.
+- Run r24 stopped in hold repair on global routes and was not measured
+  further.
+- The tree step of run r25 ran at 8 threads and the route at 14. A rebuild
+  at 14 threads throughout was not made in this pass.
+- The hand-off views were not rebuilt from run r25's final database in
+  this pass.

@@ -10,42 +10,42 @@ cycle. It is built flat in ASAP7 at 850 MHz with six SRAM macros. The
 specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r21, colored by unit](runs/images/r21_final.png)
+![Routed layout of run r25, colored by unit](runs/images/r25_final.png)
 
-Routed layout of run r21, colored by unit: lane 0 blue, lane 1 green, key
+Routed layout of run r25, colored by unit: lane 0 blue, lane 1 green, key
 macros and score macros dark grey, broadcast bank orange, operand input
 purple, pattern walker pink, scale stage red, normalizer yellow, normalize
 pass teal, output stage brown, clock cells black, top-level cells light
-grey. The 18 places that the ECO stage changed are marked in magenta.
+grey. The column of light grey cells left of the lane 1 key macros holds the
+one repeater of each broadcast output.
 
 ## Targets and results
 
-The figures below come from run r21, the routed database of run r20 (a
-full pass from a clean clone) taken through the ECO stage and the finish
-steps at commit 29aae23 (RTL frozen at 55ddfe6), and its whole sign-off
-run in both modes (`SIGNOFF PASS`, figures in
-[runs/signoff.csv](runs/signoff.csv)), unless another source is named.
-The `signoff` command passes every check, but the design is **not signed
-off**, because the project's own power-ratio check fails.
+The figures below come from run r25, a full pass on this machine with the
+flow of commit 1fe7f9c (RTL frozen at 55ddfe6), and its whole sign-off run
+in both modes (figures in [runs/signoff.csv](runs/signoff.csv)), unless
+another source is named. Both power ratios are met. The design is **not
+signed off**: `signoff` fails one item, the slew at one clock tree buffer's
+input (`electrical`), listed in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +6.3 ps, no endpoint missed | sign-off r21 |
-| Hold at SS, TT and FF | >= 0 | +3.0 ps at FF in both modes, +12.3 ps at TT, +20.6 ps at SS | sign-off r21 |
-| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 44.4 ps at SS, 32.9 ps at TT, 26.3 ps at FF, none over | sign-off r21 |
-| Clock slew at TT | <= 60 ps | 57.8 ps | sign-off r21 |
-| Slew and capacitance | Liberty and SDC limits | met, worst slew 300 ps against 320 ps at SS | sign-off r21 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +7.0 ps, no endpoint missed | sign-off r25 |
+| Hold at SS, TT and FF | >= 0 | +1.5 ps at FF in both modes, +8.2 ps at TT, +13.2 ps at SS | sign-off r25 |
+| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 48.2 ps at SS, 42.5 ps at TT, 53.3 ps at FF, none over; the 512 broadcast data registers are an offset group (specification 7.4) | sign-off r25 |
+| Clock slew at TT | <= 60 ps | 51.9 ps | sign-off r25 |
+| Slew and capacitance | Liberty and SDC limits | **missed on one pin**: `clktop_29/A` 361 ps against 320 ps at SS (354 at TT, 351 at FF), every other pin met | sign-off r25 |
 | Throughput | >= 995 scores per 1,000 cycles | 1,000 | bench `test=full_load` |
 | Row end to first probability | <= 32 cycles | 30 worst (`test=lengths`) | bench |
-| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r21 `goals` |
-| Routing layers | signals M1 to M7 | M2 to M7, no router violation, DRC and LVS pass | sign-off r21 |
-| Static IR drop at full load | <= 2% per rail | VDD 1.11% (7.7 mV), VSS 0.93% | sign-off r21 |
-| SLVT share | <= 32% of cells | 0.6% (480 of 85,204) | own check, r21 |
-| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r21 |
-| Idle power / full load | <= 15% | 19.7% on the final netlist with its parasitics (r18: 19.9%), missed | own check, r21 |
-| Half load power / full load | <= 60% | 61.0% on the final netlist with its parasitics (r18: 61.2%), missed | own check, r21 |
-| Standard cells | about 50,000 (estimate) | 85,204 placed with `LANES` = 2 | sign-off r21 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
+| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r25 `goals` |
+| Routing layers | signals M1 to M7 | M2 to M7, no router violation, DRC and LVS pass | sign-off r25 |
+| Static IR drop at full load | <= 2% per rail | 1.11% (7.8 mV), no grid shape removed | sign-off r25 |
+| SLVT share | <= 32% of cells | 0.8% (674 of 83,903) | own check, r25 |
+| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r25 |
+| Idle power / full load | <= 15% | 14.4% on the final netlist with its parasitics (r21: 19.7%) | own check, r25 |
+| Half load power / full load | <= 60% | 58.4% on the final netlist with its parasitics (r21: 61.0%) | own check, r25 |
+| Standard cells | about 50,000 (estimate) | 83,903 placed with `LANES` = 2 | sign-off r25 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (the two survivors in specification 9.1) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
 
 ## What is closed and what is open
@@ -55,62 +55,34 @@ full RTL (frozen), the testbench (eleven runs, all passing), mutants and
 coverage in continuous integration, the four-state reset check, the
 constraints of both modes, the floorplan with its fixed outline, the power
 grid (IR drop within 2%), the clock tree (port registers and clock slew
-within their limits), slew and capacitance, setup and hold in both modes
-at every corner, routing with no violation, and the hand-off views of
-`make handoff`, each read back by its tool, with the integration notes.
-The sign-off run of r21 gave `SIGNOFF PASS` with 27 checks passing and
-none failing. On r21's final netlist the cell check, the four-state reset
-check, the scan flush through all 16 chains and the floorplan check pass.
+within their limits), setup and hold in both modes at every corner,
+routing with no violation, both power ratios, and the hand-off views of
+`make handoff` with the integration notes. The sign-off run of r25 gave 27
+checks passing and one failing. On r25's final netlist every own check
+passes: cells, the four-state reset check, the scan flush through all 16
+chains, the power ratios (14.4% and 58.4%) and the floorplan check.
 
-Open: both power ratios (19.7% at idle and 61.0% at half load, against
-15% and 60%). Three attempts at the idle ratio (runs r13, r17 and r18)
-have missed it, and the broadcast bus, which toggles with random data in
-every workload, takes most of the idle power. The item stands in
-[signoff/pending](signoff/pending) with its figure.
+Open: one pin above the Liberty slew limit. A halfway buffer of the
+flow's tree above the gates (step 3 of specification 7.4) drives loads on
+both sides of it, and the input of `clktop_29`, 157 um away, sees 361 ps
+at SS. The ECO stage's faster driver took 5 ps off, and a repeater with a
+route of the changed nets (`flow/eco_slew.tcl`) is being tried. The item
+stands in [signoff/pending](signoff/pending). The idle clock network takes
+1.0 mW against the 0.6 mW aimed for, and idle is 14.4%, above the 14%
+aimed for as margin; both are within the specification's limit.
 
-Power recovery in progress: runs r22 to r25 clock the broadcast bank
-early on a branch of its own (no hold cells on the bus inputs), replace
-the tree above the clock gates with two small trees of the flow's own, and
-drive each broadcast output through three cells instead of five. On
-global routes run r25 gives 14.0% at idle and 58.2% at half load, against
-18.7% and 60.5% for release 1.0's flow at the same stage
-([runs/r25_power.rst](runs/r25_power.rst)). These figures are estimates
-before routing, and the table above still comes from run r21.
-
-The ECO stage of `make final` closed the last timing and routing misses of
-run r20 without a new route. It removed the one grid via stack that the
-router had left 15 nm from a signal wire on M3, and swapped 17 cells to
-another threshold voltage in place: ten towards LVT or SLVT on the setup
-paths, and seven on the hold paths, where a buffer and three clock leaf
-buffers became RVT and three capture registers LVT. The record is
-[runs/r21_eco.rst](runs/r21_eco.rst), and that of the routed database
-[runs/r20_release.rst](runs/r20_release.rst). Detailed routing is capped
-at iteration 25 and takes 3 hours on this design.
+The power recovery of runs r22 to r25 clocks the broadcast bank about
+120 ps early on a branch of its own, so its inputs need no hold cells,
+replaces the tree builder's tree above the clock gates with two small
+trees of the flow's own, puts balancing delay below the gates, and drives
+each broadcast output through three cells instead of five. The record is
+[runs/r25_power.rst](runs/r25_power.rst).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its design is run r21's final
-database: RTL frozen at 55ddfe6, and the flow, constraints and
-configuration of commit 29aae23, which later commits leave unchanged.
-`make signoff` at the tagged commit, in the build of run r21 with every
-stage kept by its digest, gave `SIGNOFF PASS`, and the own checks gave
-the results above.
-`make handoff` on the same build gives the GDS, the LEF, Liberty for the
-slow and fast corners, the netlist with scan, the SPEF and the SDC of both
-modes, each read back by `make check-views` (`check_views: PASS`), and
-`make power-report` gives the power by unit. The integration notes are
-[doc/integration.rst](doc/integration.rst).
-
-Known limits:
-
-- The design is not signed off. Both power ratios miss (19.7% at idle
-  against 15%, 61.0% at half load against 60%) after three attempts.
-  `signoff run signoff/attention_score.toml --release`, which allows
-  nothing open, was not run for that reason.
-- The SRAM macros have typical Liberty views only. Timing through them
-  rests on a 10% derate and is an estimate.
-- Synthesis to the tree step ran at commit 8b15262 and routing at d11f228
-  (run r20), each with the same inputs as at 29aae23.
+Release 1.0 is the commit tagged `v1.0`, run r21's final database with
+`SIGNOFF PASS` and both power ratios missed (19.7% at idle, 61.0% at half
+load). Its record is [runs/r21_eco.rst](runs/r21_eco.rst).
 
 The RTL is frozen at commit 55ddfe6 (specification section 10). A later RTL
 change needs a reason from a report, a review finding or a failing test.
@@ -128,7 +100,7 @@ from `signoff run signoff/attention_score.toml` counts as signed off.
 |---|---|
 | `make ci` | the test command: model self-check, `signoff run signoff/attention_score.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and global placement |
-| `make final` | clock tree, hold repair, routing, the ECO stage (grid via stacks in router violation removed, threshold-voltage swaps; repair sessions with a new route only with `ECO_CORNERS="fast slow"`), the final database and GDS |
+| `make final` | clock tree, hold repair, routing, the ECO stage (grid via stacks in router violation removed, faster clock cells above late port registers, threshold-voltage swaps; repair sessions with a new route only with `ECO_CORNERS="fast slow"`), the final database and GDS |
 | `make signoff` | `make final`, then `signoff run signoff/attention_score.toml` in both modes and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC in `build/handoff`, each read back by `make check-views` |
 | `make handoff-figures` | clock insertion delay and interface margins of the final database at each corner |
@@ -143,8 +115,9 @@ their records are in [runs/](runs/README.rst).
 
 A rebuild from a clean clone is `make signoff NUM_CORES=14`. The stages
 repeat exactly only at a fixed thread count, and the records name the
-count of each run. On this machine (15 cores, 48 GB) synthesis to global
-placement takes about 6 minutes, the tree step 15, global routing and its
-repairs about 35, detailed routing about 3 hours at 14 threads (36 GB),
-the ECO stage and finish about 25 minutes, and the sign-off run with the
-own checks about 75 minutes, so a whole run takes about 5 hours.
+count of each run. In run r25 on this machine (15 cores, 48 GB) synthesis
+to global placement took 6 minutes at 14 threads, the tree step 15 at 8,
+global routing with its repairs about 40 and detailed routing 44 at 14
+threads (36 GB), the ECO stage and finish about 12 minutes, and the
+sign-off run with the own checks about 40, so a whole run takes about
+2 h 40 min. Detailed routing of release 1.0's flow took about 3 hours.
