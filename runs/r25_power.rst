@@ -227,12 +227,16 @@ Group at idle                                  Run r21      Run r25
 =============================================  ===========  ===========
 standard cells                                 6.058        4.163
 clock network                                  1.341        0.999
-hold cells of the whole block                  1.145        0.022
-broadcast registers and inverters              0.706        0.545
-bus output drivers and repeaters (r21: r18)    2.476        2.229
+hold cells                                     1.145        0.022
+broadcast registers                            0.706        0.545
+bus output cells (run r21: run r18's figure)   2.476        2.260
 =============================================  ===========  ===========
 
-In run r25 the clock network at idle splits into the tree above the gates
+The split below comes from the same script's report by position and cell
+name, run on the final database with the bench activity of the placed
+netlist (4.161 mW of standard cells at idle, against 4.163 mW from the
+check's own simulation of the final netlist). In run r25 the clock
+network at idle splits into the tree above the gates
 (0.79 mW, of which the tree buffers 0.30, the halfway buffers 0.18 and the
 SRAM clock chains 0.15), the clock gates (0.01) and the branches below the
 gates (0.20), nearly all of it the broadcast bank's tree, which is open in
