@@ -16,10 +16,12 @@ signals on M2 to M7. M8 and M9 carry only its power grid, and the supply
 pins are on M9. The function is described in the specification, the ports
 and registers in the interface notes.
 
-Figures in this datasheet name the run and database they come from. Run r21
-is the current implementation run, run r20's routed database after the ECO
-stage, through the whole sign-off run with ``SIGNOFF PASS``. It is not
-signed off, because both power ratios miss. Its broadcast registers stand at the west edge
+Figures in this datasheet name the run and database they come from. Run r25
+is the current implementation run, with both power ratios met. It is not
+signed off, because one clock tree pin exceeds the Liberty slew limit (see
+the README). Figures marked r21 come from release 1.0, whose pins,
+outline and interface timing budgets run r25 keeps; its clock tree and
+hold margins differ. Its broadcast registers stand at the west edge
 beside their input pins (specification section 7.2). Figures marked r10 come from run r10's placed and
 clock tree databases, whose floorplan and pins runs r20 and r21 build unchanged.
 The main figures are listed below.
@@ -185,8 +187,7 @@ setup and lose in hold.
 ======  ===========================  =========================================
 Corner  Offset from the mean (ps)    Source
 ======  ===========================  =========================================
-SS      121.2                        global-route database of the run that
-                                     introduced the offset
+SS      121.2                        global-route database of run r23
 FF      79.4                         same
 ======  ===========================  =========================================
 
@@ -360,20 +361,23 @@ specification's figures.
 ===============================  =========  =========  ======
 Group                            full_load  half_load  idle
 ===============================  =========  =========  ======
-clock network                    5.330      3.420      1.341
-broadcast registers              0.706      0.712      0.706
-top level (bus drivers, hold)    4.145      3.998      3.802
-standard cells                   30.806     18.796     6.058
+clock network                    4.877      3.019      0.999
+broadcast registers              0.544      0.548      0.545
+ungated flops                    0.142      0.131      0.120
+rest of the logic                23.346     13.167     2.429
+leakage                          0.050      0.051      0.071
+standard cells                   28.959     16.917     4.163
 macros (4 x 6.0 + 2 x 1.5)       27.000     27.000     27.000
-block                            57.806     45.796     33.058
+block                            55.959     43.917     31.163
 ===============================  =========  =========  ======
 
-These figures come from the final database of run r21 with its SPEF
-(``make power-report``), where idle takes 19.7% and half load 61.0% of the
-standard-cell power at full load, against the specification's 15% and
-60%, as in run r20. Run r18 gave 19.9% and 61.2%. The broadcast bus takes most of the idle figure. The report lists the
-power by unit. Run r11, with repeaters of its own on the bus, gave 14.1%
-and 58.3% on wires that were later found to miss slew on 998 pins.
+These figures come from the project's power check on the final database
+of run r25 with its SPEF, where idle takes 14.4% and half load 58.4% of
+the standard-cell power at full load, within the specification's 15% and
+60%. Run r21 gave 19.7% and 61.0%. The broadcast bus, whose output wires
+switch in every workload, takes most of the idle figure (2.26 mW in its
+output cells). The rows other than the first two are the check's groups,
+which ``make power-report`` splits further by unit.
 
 9 Hold Margin at the Tile
 =========================
