@@ -55,7 +55,7 @@ ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/gr
                   flow/fastroute.tcl flow/drt_fix.tcl
 ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_vias.tcl flow/eco_vt.tcl \
                   flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_ports.tcl \
-                  flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_slew.tcl
+                  flow/clock_balance.tcl flow/eco_clock.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
 
 # A stage is redone when the digest of its inputs' content differs from the
@@ -165,9 +165,7 @@ route: cts
 # The ECO works on the router's result, which stays in 5_3_fillcell.odb for
 # a later run of this stage, and its result is copied to 5_route.odb, which
 # the finish steps read. First the grid's via stacks in violation are
-# removed (flow/eco_vias.tcl), and clock pins with a slow edge get a
-# repeater and a route of their nets (flow/eco_slew.tcl). ECO_CORNERS then
-# names the sessions that
+# removed (flow/eco_vias.tcl). ECO_CORNERS then names the sessions that
 # repair timing with new cells and an incremental route, hold at the fast
 # corner and setup and hold at the slow one, each on parasitics extracted in
 # the session before. It is empty by default: on run r11 the router stopped
@@ -184,12 +182,6 @@ eco: route
 	  $(ORFS) ECO_IN=$$results/5_3_fillcell.odb ECO_OUT=$$results/5_4_eco_vias.odb \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_vias.tcl RUN_LOG_NAME_STEM=5_4_eco_vias || exit 1; \
 	  input=$$results/5_4_eco_vias.odb; \
-	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_slew_in.spef \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_slew || exit 1; \
-	  $(ORFS) CORNERS=slow ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_slew_in.spef \
-	    ECO_OUT=$$results/5_4_eco_slew.odb \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew || exit 1; \
-	  input=$$results/5_4_eco_slew.odb; \
 	  for corner in $(ECO_CORNERS); do \
 	    $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_$${corner}_in.spef \
 	      run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
