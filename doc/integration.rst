@@ -208,16 +208,15 @@ arrivals.
 Corner  Mean (ps)     Range (ps)      SRAM clock pins   ``axi_clk``
                                       (ps)              registers (ps)
 ======  ============  ==============  ================  ==================
-SS      479.0         426.9 to 739.5  466.9 to 492.6    483.3 to 505.4
-FF      282.1         250.9 to 442.7  259.7 to 295.3    277.4 to 286.4
+SS      512.7         380.6 to 642.4  489.5 to 552.9    504.4 to 526.2
+FF      310.6         219.3 to 417.7  264.5 to 358.4    295.1 to 303.8
 ======  ============  ==============  ================  ==================
 
-These figures come from the final database of run r21 with its extracted
-wires (``make handoff-figures``, a session of each corner alone), the same
-as run r20's to 0.1 ps. Run r18
-gave means of 491.9 ps at SS and 288.2 ps at FF, and run r11 gave means of 522.0 ps at SS and 310.2 ps at FF. At the
-clock tree stage of run r10, with wires estimated from placement, the means
-were 576.4 ps at SS and 343.8 ps at FF.
+These figures come from the final database of run r25 with its extracted
+wires (``make handoff-figures``, a session of each corner alone). The
+lowest arrivals are the broadcast bank's data registers, which are clocked
+early on purpose (section 4). Run r21 gave means of 479.0 ps at SS and
+282.1 ps at FF.
 
 5.2 Register Clock and ``axi_phase``
 ------------------------------------
@@ -394,36 +393,40 @@ interface is listed below, in ps.
 ==================  ========  ========  ========  ========
 Interface           Setup SS  Hold SS   Setup FF  Hold FF
 ==================  ========  ========  ========  ========
-operand stream      297.2     59.5      464.8     23.8
-operand ready       481.9     146.6     592.9     56.4
-pattern stream      50.6      54.0      271.8     27.1
-pattern ready       217.5     270.7     406.5     113.0
-broadcast in        244.3     61.6      426.3     20.9
-broadcast out       58.7      294.3     264.1     150.3
-probabilities       466.1     68.7      590.9     16.6
-probability ready   154.2     45.4      387.9     32.2
-register in         686.4     181.5     953.1     87.4
-register out        1,010.1   107.4     1,123.1   46.9
-``axi_phase``       331.5     105.9     474.7     64.2
-scan in (func)      464.0     53.5      644.0     48.6
-scan out (func)     471.1     138.5     721.8     47.2
+operand stream      147.2     -7.9      414.2     12.9
+operand ready       340.2     271.1     550.4     97.1
+pattern stream      147.2     -4.5      286.6     24.1
+pattern ready       232.1     254.8     435.6     89.5
+broadcast in        299.0     -49.2     383.8     10.8
+broadcast out       113.0     215.5     342.6     72.9
+probabilities       320.6     194.4     546.5     57.7
+probability ready   234.4     -31.6     401.2     13.3
+register in         828.6     77.0      1,019.6   32.9
+register out        1,014.3   107.7     1,125.0   47.1
+``axi_phase``       306.5     72.0      427.5     35.0
+scan in (func)      535.8     -56.7     650.0     14.3
+scan out (func)     347.0     237.3     659.2     75.3
 ==================  ========  ========  ========  ========
 
-The figures come from the final database of run r21 (``make
-handoff-figures``), the same as run r20's, with the functional constraints and the ``clk`` pin
-undriven. Every interface meets setup and hold at both corners. The
-smallest margins are the pattern stream's setup at SS (50.6 ps) and the
-probabilities' hold at FF (16.6 ps). In run r18 they were the pattern
-stream's setup at SS (36.2 ps) and the scan input's hold at FF (2.7 ps). In run r11 the broadcast outputs missed
-setup at SS by 41.7 ps and the broadcast inputs hold by 15.2 ps at FF.
+The figures come from the final database of run r25 (``make
+handoff-figures``), with the functional constraints and the ``clk`` pin
+undriven. Every interface meets setup at both corners and hold at FF. At
+SS five input interfaces show negative hold here: the broadcast inputs
+(-49.2 ps), whose registers are clocked early on purpose, the scan inputs
+(-56.7 ps), probability ready (-31.6 ps), and the operand and pattern
+streams (-7.9 and -4.5 ps). The sign-off run of r25 passes the hold side
+of every port budget at SS, with its 0 ps minimum input delay against the
+mean arrival, so these figures and sign-off's differ in how the tile's
+launch is placed. That difference was not resolved in run r25, and a tile
+that times the block flat must add the delays above on those inputs at
+SS. Run r21 had no negative figure here.
 
 When the tile uses the timing models instead, hold at the block's outputs
 is optimistic, because a model's clock-to-output arcs carry the late delay
 alone. The tile must then keep a hold margin at the block's outputs of at
 least the spread between early and late clock-to-output delay, or time hold
-flat. On the final database of run r21 that spread was 126.4 ps at SS
-(``bcast_out_data[190]``) and 75.0 ps at FF (``bcast_out_data[486]``),
-with 5% OCV.
+flat. On the final database of run r25 that spread was 128.5 ps at SS
+and 75.7 ps at FF (``scan_out[10]``), with 5% OCV.
 
 10 Caveats
 ==========
