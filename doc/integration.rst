@@ -85,16 +85,13 @@ model given as the slow one (64.5 ps off on the setup of ``op_valid`` on
 the r10 clock tree database) and on a LEF with one pin moved (``make
 check-views-selftest``).
 
-The typical model was made and checked on a clock tree database with wires
-estimated from placement (``make handoff-only check-views
-HANDOFF_STAGE=4_cts``). The flow writes no GDS at that stage, so the
-layout for that check was streamed from the database with the flow's
-KLayout merge script. The model's check arcs agreed to 0.0 ps and its
-clock-to-output arcs within 3.0 ps, against 4.5 ps at SS and 2.3 ps at FF
-in the same check. A fast model given as the typical one fails the check,
-4.0 to 35.4 ps off on the checks of ``op_valid`` and 100.4 ps off on the
-clock-to-output arc of ``prob_valid``. The typical model has not yet been
-made from a final database.
+On the final database of run r25, ``make handoff-only check-views`` wrote
+the three models and the views check passed (``check_views: PASS``). The
+check arcs of every corner agreed to 0.0 ps and the clock-to-output arcs
+of ``prob_valid`` within 0.4 ps. A fast model given as the typical one
+fails the check, by 4.0 to 35.4 ps on the checks of ``op_valid`` and
+100.4 ps on the clock-to-output arc of ``prob_valid`` (tried on a clock
+tree database, ``make check-views-selftest``).
 
 3 Pin Map
 =========

@@ -197,9 +197,17 @@ three tree buffers at x = 17, 208 and 272 um, since step 3 moves every far
 load of a net to one buffer halfway to their centre, whichever side they
 lie on. A faster driver took 5 ps off (366 to 361 ps at SS), because the
 wire sets the edge. A repeater on that wire, with a route of the two nets
-it changes (``flow/eco_slew.tcl``), was started on the same database; its
-detailed route worked through the whole die again. The fix in the flow is
-to split far loads by side in step 3.
+it changes (a script of the ECO stage at commit 7302973), was tried on the
+same database. Its detailed route worked through the whole die again and
+stopped after 48 minutes, at 5 violations, with DRT-1231 on a pin of lane 0
+that the change did not touch, so the step was taken out of the ECO stage
+again (commit 3ae5990) and run r25's database stands. The fix in the flow
+is to split a net's far loads by side in step 3, which needs a new tree
+step and route.
+
+The hand-off views were rebuilt from this database (``make handoff-only
+check-views``, ``check_views: PASS`` with the slow, typical and fast
+models) and ``make handoff-figures`` gave the integration notes' tables.
 
 Power of run r25
 ================
@@ -259,5 +267,10 @@ Not done or unchecked
   further.
 - The tree step of run r25 ran at 8 threads and the route at 14. A rebuild
   at 14 threads throughout was not made in this pass.
-- The hand-off views were not rebuilt from run r25's final database in
-  this pass.
+- ``make handoff-figures`` shows negative hold at SS on five input
+  interfaces when the block is timed flat with the tile (broadcast inputs
+  -49.2 ps, scan inputs -56.7 ps), while sign-off's port hold checks pass
+  at SS. The difference was not resolved.
+- ``make power-report`` was not run on run r25. The split by position
+  above comes from the same script's report on the final database.
+- ``signoff run --release`` was not run, because an item is open.

@@ -66,8 +66,9 @@ Open: one pin above the Liberty slew limit. A halfway buffer of the
 flow's tree above the gates (step 3 of specification 7.4) drives loads on
 both sides of it, and the input of `clktop_29`, 157 um away, sees 361 ps
 at SS. The ECO stage's faster driver took 5 ps off, and a repeater with a
-route of the changed nets (`flow/eco_slew.tcl`) is being tried. The item
-stands in [signoff/pending](signoff/pending). The idle clock network takes
+route of the changed nets stopped in the router with DRT-1231. The fix is
+to split a net's far loads by side at the tree step, which needs a new
+route. The item stands in [signoff/pending](signoff/pending). The idle clock network takes
 1.0 mW against the 0.6 mW aimed for, and idle is 14.4%, above the 14%
 aimed for as margin; both are within the specification's limit.
 
