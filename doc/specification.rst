@@ -917,7 +917,8 @@ Step    Action
         the clock buffers and gates on the path to any port register more
         than 45 ps after the mean arrival at the slow corner take the next
         faster threshold voltage, each only when every register behind it
-        stands at least 10 ps after the mean. Then
+        stands at least 10 ps after the mean, and so does the driver of
+        any clock pin above 290 ps of slew. Then
         data cells on every path of ``clk`` within 5 ps of a setup miss at
         the slow corner take the next faster threshold voltage, the
         slowest stage first, and on every path within 3 ps of a hold miss

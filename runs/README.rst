@@ -264,12 +264,12 @@ the specification's uncertainty. Area is the core.
      - 41,025
      - ``r25_power.rst``
    * - r25
-     - 355555c
-     - global route (+22.9 setup); routing in progress
-     - +22.9
+     - 355555c to the route, ECO at 1fe7f9c
+     - sign-off (``SIGNOFF FAIL``, one clock pin's slew)
+     - +7.0
      - 0
-     - +11.5
+     - +1.5
      - 0 on every layer
-     - pending
+     - 0
      - 41,025
      - ``r25_power.rst``
