@@ -252,6 +252,7 @@ half the cycles. The bus's output wires hold 33.7 pF on the final
 extraction, whose switching at 0.25 transitions a cycle is 1.76 mW, and its
 cells take 2.26 mW, 1.29 times that. The block holds 6,827 hold cells
 (run r21's flow: 7,017 on global routes), and none on a broadcast input.
+After the tree step run r25 had 3,360 and run r22 5,814.
 They take 0.29 mW at full load and 0.022 mW at idle.
 
 Not done or unchecked
