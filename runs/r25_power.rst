@@ -205,6 +205,11 @@ again (commit 3ae5990) and run r25's database stands. The fix in the flow
 is to split a net's far loads by side in step 3, which needs a new tree
 step and route.
 
+``signoff run signoff/attention_score.toml -j 10`` was repeated on the same
+database at commit 002c904, with the slew item in ``signoff/pending``:
+``SIGNOFF OPEN attention_score (not signed off): 28 passed; open:
+electrical``, the check ``record`` passing against ``runs/signoff.csv``.
+
 The hand-off views were rebuilt from this database (``make handoff-only
 check-views``, ``check_views: PASS`` with the slow, typical and fast
 models) and ``make handoff-figures`` gave the integration notes' tables.
