@@ -230,6 +230,80 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # ============================================================================
+# Slew at the slow corner
+# ============================================================================
+
+# The repair after global routing keeps data pins 30% inside the Liberty
+# limit of 320 ps, and still one pin in run r26 came out at 324.2 ps once
+# routed: a BUFx5 drove 135 um of wire to a buffer and four registers, on
+# which the global routes had given 221 ps. A faster threshold voltage of
+# the driver drives the same wire harder (314 ps there with the SLVT cell).
+# Every data pin above slew_limit takes that swap on its driver, one step at
+# a time, kept only when the pin gains and the timing guards hold.
+set slew_limit 310.0
+set slew_guards [list max slow $setup_margin min fast $hold_margin min slow $hold_margin]
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc slow_data_pins {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew < $limit} {
+      set slew [get_property $pin slew_max_fall]
+      if {$slew eq "" || $slew < $limit} continue
+    }
+    set dbnet [[ord::get_db_block] findNet [get_full_name $net]]
+    if {$dbnet ne "NULL" && [$dbnet getSigType] eq "CLOCK"} continue
+    lappend found $pin
+  }
+  return $found
+}
+
+proc net_driver_inst {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return [pin_inst $driver]
+  }
+  return NULL
+}
+
+set slow_pins [slow_data_pins $slew_limit]
+note "slew: [llength $slow_pins] data pins at or above $slew_limit ps"
+set slew_swaps 0
+foreach pin $slow_pins {
+  set name   [get_full_name $pin]
+  set before [pin_slew $pin]
+  set driver [net_driver_inst $pin]
+  while {$driver ne "NULL" && $before >= $slew_limit} {
+    set master [vt_master $driver 1]
+    if {$master eq "NULL"} break
+    set old          [$driver getMaster]
+    set guard_before [guard_slacks $slew_guards]
+    $driver swapMaster $master
+    set after [pin_slew $pin]
+    if {$after < $before - 0.1 &&
+        [guards_hold $slew_guards $guard_before [guard_slacks $slew_guards]]} {
+      note [format "slew  %-40s %-28s -> %-28s %s %6.1f -> %6.1f ps" \
+                [$driver getName] [$old getName] [$master getName] $name $before $after]
+      set before $after
+      incr slew_swaps
+    } else {
+      $driver swapMaster $old
+      break
+    }
+  }
+  if {$before >= $slew_limit} {
+    note [format "slew: %s still at %.1f ps" $name $before]
+  }
+}
+note "slew: $slew_swaps swaps, [llength [slow_data_pins $slew_limit]] data pins still at or above $slew_limit ps"
+
+# ============================================================================
 # After
 # ============================================================================
 

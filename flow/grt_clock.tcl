@@ -36,10 +36,71 @@ proc balance_update {} {
   puts "grt_clock: timing updated in [expr {[clock seconds] - $start}] s"
 }
 
+# A register's clock edge is slow where its net also carries a long branch
+# to another tree buffer. In run r26 the leaf of the pattern walker's lane 0
+# gate drove a register 29 um away and, 41 um the other way, the buffer of
+# three far registers that the tree step had hung on the nearest net below
+# their gate. The register saw 76.7 ps on these routes and 76.6 ps at SS
+# once routed (70.1 ps at TT, against 60 ps), and the upsizing below could
+# not help, since the leaf was a BUFx12f already. A trial on run r26's
+# global routes gave the branch its own BUFx12f beside the driver: the
+# register then saw 19.5 ps, the branch's buffer 18.4 ps at its input in
+# place of 154.0 ps, and the three far registers came 50 ps earlier. Here
+# every clock net with a register or gate clock pin at slew_limit or more
+# at the slow corner passes its tree buffers farther than min_distance from
+# the driver to a new buffer beside the driver. The balancing that follows
+# sees the new arrivals.
+proc grt_isolate_branches {slew_limit min_distance} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set limit  [expr {$min_distance * [$block getDbUnitsPerMicron]}]
+  set added  0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![balance_is_buffer [$driver getInst]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set slow     0
+    set branches {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[balance_is_register $load] || [balance_is_gate $load]} {
+        set slew [get_property [get_pins [$load getName]/CLK] slew_max_rise]
+        if {$slew ne "" && $slew >= $slew_limit} {
+          set slow 1
+        }
+      } elseif {[balance_is_buffer $load]} {
+        lassign [$load getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $limit} {
+          lappend branches $iterm
+        }
+      }
+    }
+    if {!$slow || [llength $branches] == 0} continue
+    set buffer  [odb::dbInst_create $block $master "clkbranch_[incr ::balance_serial]"]
+    set out_net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $out_net setSigType CLOCK
+    foreach iterm $branches {
+      balance_move_load $iterm $out_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    puts "grt_clock: [$buffer getName] takes [llength $branches] branches of [$net getName]"
+    incr added
+  }
+  return $added
+}
+
 global_route -start_incremental
 balance_update
 balance_summary routed
 eco_late_ports 58.8
+
+puts "grt_clock: [grt_isolate_branches 58.0 20.0] long branches given a buffer beside their driver"
+balance_update
 
 puts "grt_clock: [balance_upsize_slow 65.0 BUFx12f_ASAP7_75t_L 90.0] tree buffers upsized"
 balance_update
