@@ -822,7 +822,11 @@ enables allow it, where it switches only while the gate is open.
 
 Clock pins must see at most 60 ps of slew at the typical corner. A leaf
 buffer drives registers within 40 um, and a gate or macro clock pin gets a
-buffer of its own where one leaf would drive it across a lane.
+buffer of its own where one leaf would drive it across a lane. A leaf net
+that also carries a long branch to another tree buffer slows the edges of
+its near registers (run r26: 70.1 ps at TT on a register 29 um from its
+leaf, which drove a buffer 41 um away as well), so step 7 gives such a
+branch a buffer of its own beside the leaf.
 
 The tree is built in the steps listed below, by ``flow/pre_cts.tcl``,
 ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``,
@@ -906,7 +910,10 @@ Step    Action
         ``clk``, and it holds ``scan_en`` and ``test_mode`` at 1 on their
         loads rather than on the ports, because the flow's timer otherwise
         disables every clock gate's CLK to GCLK arc in that mode.
-7       After global routing, the upsizing and two rounds of the balancing
+7       After global routing, a clock net on which a register or gate
+        clock pin sees 58 ps or more at the slow corner passes its tree
+        buffers farther than 20 um from its driver to a BUFx12f beside the
+        driver. Then the upsizing and two rounds of the balancing
         of step 4 and the port register pass of step 5 run again on
         global-route parasitics, each change routed before timing is
         updated, and the block is routed again. Port registers outside the
@@ -936,7 +943,9 @@ Step    Action
         the slow corner take the next faster threshold voltage, the
         slowest stage first, and on every path within 3 ps of a hold miss
         at the fast corner the next slower one, or the capture register
-        either. A swap stands only where its endpoint gains and the worst
+        either. Last, the driver of any data pin at 310 ps of slew or more
+        at the slow corner takes the next faster threshold voltage, one
+        step at a time while the pin gains. A swap stands only where its endpoint gains and the worst
         slack of the other checks stays at or above the lower of its
         value before and its margin. The cells keep their place and pins,
         so no wire changes.
