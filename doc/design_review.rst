@@ -26,7 +26,10 @@ steps 1 and 3 of section 7.4 (input buffers removed beside their
 registers, halfway buffers by side, the SRAM buffers on the free
 registers' tree) were reviewed in the same way from the requirements and
 sections 5, 7 and 8 once the run's flow was fixed, which added the cases
-PR-5 to PR-9. The findings and their fixes
+PR-5 to PR-9. The branch buffer of step 7 and the slew swap of step 9
+added for run r27 were reviewed in the same way from the requirements,
+sections 1, 5, 7 and 8 and the two scripts, while run r27 was routing,
+which added the cases PR-10 to PR-18. The findings and their fixes
 are listed below, each with the run or check that covers it.
 
 2 Findings
@@ -371,3 +374,80 @@ or run that covers it.
      - minor
      - The same case as PR-2, with the same fix.
      - port skew at sign-off, run r26
+   * - PR-10
+     - The branch buffer pass of step 7 does not skip the broadcast bank.
+       A bank leaf with a slow register pin and a far buffer would get a
+       buffer that moves part of the bank by tens of ps, although only
+       the branch tuning may change delay on that branch.
+     - minor
+     - Open. The pass is to skip nets below a fixed gate, as the other
+       passes do, with the next route. In run r27 it took three nets,
+       none below the bank's gate (``grt_clock`` log).
+     - ``grt_clock`` log, run r27
+   * - PR-11
+     - The branch pass runs once, before the port register moves and the
+       full route at the end of step 7, which can slow a clock pin again
+       with nothing but sign-off to see it.
+     - minor
+     - Step 9 now swaps the leaf of a register clock pin above 62 ps at
+       SS on the extracted routes to a faster threshold voltage, once
+       (76.6 to 73.7 ps on run r26's pin). Running the branch pass again
+       after the last port move is left for the next route.
+     - sign-off ``clocks``, run r27
+   * - PR-12
+     - The branch buffer is always a BUFx12f, kept whether or not the slow
+       pin gained, with no bound on the count. Above the gates it would
+       switch at idle, and its 58 ps trigger at SS is about 53 ps at TT.
+     - minor
+     - Open. In run r27 the pass added three buffers, all below unit
+       gates (the pattern walker's two lanes and lane 0's align gate),
+       where they switch only with their gate. A smaller cell above the
+       gates and removal of buffers that did not help are left for the
+       next route.
+     - ``grt_clock`` log and own check ``power_ratio``, run r27
+   * - PR-13
+     - Step 7 said "a clock net", while the pass and the upsizing skip
+       nets that a clock gate drives directly.
+     - minor
+     - Step 7 now says "a clock net driven by a tree buffer".
+     - specification 7.4
+   * - PR-14
+     - The branch buffers share the prefix ``clkbranch_`` with the bank's
+       branch buffers of step 4.
+     - minor
+     - Open. The prefix is to change with the next route. No script after
+       the tree step keys on the prefix.
+     - search of ``flow/`` and ``scripts/``
+   * - PR-15
+     - The slew swap selected pins at 310 ps, while the SRAM views allow
+       227 ps, so a macro pin between the two was never taken and one
+       above 310 ps could fall off the list still over its limit.
+     - minor
+     - Each pin is now taken within 3% of its own limit (310 ps for the
+       cells, 220 ps for the SRAM pins), before run r27's ECO stage.
+     - ``flow/eco_vt.tcl``, run r27
+   * - PR-16
+     - The swap's guards time only paths between master clocks in mode
+       ``func``, so a swap could take hold from an ``axi_clk`` path or one
+       that only mode ``shift`` times.
+     - minor
+     - The hold of every path through the swapped driver, of any clock,
+       at FF and SS, must now keep its value or 3 ps. Mode ``shift`` is
+       not loaded in the ECO stage and is judged at sign-off.
+     - ``flow/eco_vt.tcl`` and sign-off ``slack``, run r27
+   * - PR-17
+     - Where a corner already misses hold elsewhere, the worst-slack guard
+       lets a swap take another endpoint down to that value.
+     - minor
+     - The guard of PR-16 covers the paths through the swapped driver.
+       The setup and hold passes before it keep the worst-slack rule of
+       step 9.
+     - ``flow/eco_vt.tcl``, run r27
+   * - PR-18
+     - A commit said that run r27 routes with these changes while the runs
+       table still gave r27 as stopped at the flow of commit 444d3ec.
+     - minor
+     - Run r27 was restarted from its tree step with the route stage of
+       commit 781db7a and the ECO stage of the commit that adds this
+       table's cases. The runs table and its record say so.
+     - runs table, run r27

@@ -910,10 +910,10 @@ Step    Action
         ``clk``, and it holds ``scan_en`` and ``test_mode`` at 1 on their
         loads rather than on the ports, because the flow's timer otherwise
         disables every clock gate's CLK to GCLK arc in that mode.
-7       After global routing, a clock net on which a register or gate
-        clock pin sees 58 ps or more at the slow corner passes its tree
-        buffers farther than 20 um from its driver to a BUFx12f beside the
-        driver. Then the upsizing and two rounds of the balancing
+7       After global routing, a clock net driven by a tree buffer, on
+        which a register or gate clock pin sees 58 ps or more at the slow
+        corner, passes its tree buffers farther than 20 um from its driver
+        to a BUFx12f beside the driver. Then the upsizing and two rounds of the balancing
         of step 4 and the port register pass of step 5 run again on
         global-route parasitics, each change routed before timing is
         updated, and the block is routed again. Port registers outside the
@@ -938,14 +938,17 @@ Step    Action
         than 45 ps after the mean arrival at the slow corner take the next
         faster threshold voltage, each only when every register behind it
         stands at least 10 ps after the mean, and so does the driver of
-        any clock pin above 290 ps of slew. Then
+        any clock pin above 290 ps of slew and the leaf of any register
+        whose clock pin sees more than 62 ps. Then
         data cells on every path of ``clk`` within 5 ps of a setup miss at
         the slow corner take the next faster threshold voltage, the
         slowest stage first, and on every path within 3 ps of a hold miss
         at the fast corner the next slower one, or the capture register
-        either. Last, the driver of any data pin at 310 ps of slew or more
-        at the slow corner takes the next faster threshold voltage, one
-        step at a time while the pin gains. A swap stands only where its endpoint gains and the worst
+        either. Last, the driver of any data pin within 3% of its slew
+        limit at the slow corner (310 ps for the cells, 220 ps for the
+        SRAM views) takes the next faster threshold voltage, one step at a
+        time while the pin gains and while the hold of every path through
+        the driver, of any clock, keeps its value or 3 ps. A swap stands only where its endpoint gains and the worst
         slack of the other checks stays at or above the lower of its
         value before and its margin. The cells keep their place and pins,
         so no wire changes.

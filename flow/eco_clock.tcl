@@ -147,6 +147,38 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Slow register edges
+# Sign-off allows 60 ps at TT on a register's clock pin, about 65 ps at SS.
+# The global-route pass of the tree gives a slow leaf's long branches a
+# buffer of their own, and a leaf that still gives a register more than
+# register_limit on the extracted routes takes the next faster threshold
+# voltage here, once. In run r26 that took one pin from 76.6 to 73.7 ps at
+# SS, which is not enough alone. Gates are left out, since a faster leaf
+# above a gate moves every register below it.
+set register_limit 62.0
+set faster_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![balance_is_register $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [dict exists $faster_leaves [$net getName]]} continue
+  set slew [get_property [get_pins [$inst getName]/CLK] slew_max_rise]
+  if {$slew eq "" || $slew < $register_limit} continue
+  set driver [balance_driver $net]
+  if {$driver eq ""} continue
+  dict set faster_leaves [$net getName] 1
+  set master [faster_master [$driver getInst]]
+  if {$master eq "NULL"} {
+    note [format "%s sees %.1f ps, and its leaf has no faster cell" [$inst getName] $slew]
+    continue
+  }
+  note [format "%s sees %.1f ps, leaf %s to %s" [$inst getName] $slew \
+          [[$driver getInst] getName] [$master getName]]
+  [$driver getInst] swapMaster $master
+  incr swapped
+}
+
 set mean [eco_mean_arrival]
 note [format "%d clock cells swapped, %d port registers still more than 58.8 ps after the mean" \
         $swapped [llength [eco_late_ports 58.8]]]

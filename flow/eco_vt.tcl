@@ -238,26 +238,40 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # routed: a BUFx5 drove 135 um of wire to a buffer and four registers, on
 # which the global routes had given 221 ps. A faster threshold voltage of
 # the driver drives the same wire harder (314 ps there with the SLVT cell).
-# Every data pin above slew_limit takes that swap on its driver, one step at
-# a time, kept only when the pin gains and the timing guards hold.
-set slew_limit 310.0
+# Every data pin within 3% of its limit (320 ps for the cells, 227 ps for
+# the SRAM views) takes that swap on its driver, one step at a time, kept
+# only when the pin gains and the timing guards hold. The guards above
+# time only the master clocks, so the hold of every path through the
+# driver is guarded as well, whatever its clocks.
+set cell_slew_aim  310.0
+set macro_slew_aim 220.0
 set slew_guards [list max slow $setup_margin min fast $hold_margin min slow $hold_margin]
 
 proc pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
-proc slow_data_pins {limit} {
+proc pin_slew_aim {pin} {
+  set inst [pin_inst $pin]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    return $::macro_slew_aim
+  }
+  return $::cell_slew_aim
+}
+
+proc slow_data_pins {} {
+  set floor [expr {min($::cell_slew_aim, $::macro_slew_aim)}]
   set found {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     set slew [get_property $pin slew_max_rise]
-    if {$slew eq "" || $slew < $limit} {
+    if {$slew eq "" || $slew < $floor} {
       set slew [get_property $pin slew_max_fall]
-      if {$slew eq "" || $slew < $limit} continue
+      if {$slew eq "" || $slew < $floor} continue
     }
+    if {[pin_slew $pin] < [pin_slew_aim $pin]} continue
     set dbnet [[ord::get_db_block] findNet [get_full_name $net]]
     if {$dbnet ne "NULL" && [$dbnet getSigType] eq "CLOCK"} continue
     lappend found $pin
@@ -265,29 +279,48 @@ proc slow_data_pins {limit} {
   return $found
 }
 
-proc net_driver_inst {pin} {
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    return [pin_inst $driver]
-  }
-  return NULL
+proc net_driver_pin {pin} {
+  return [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
 }
 
-set slow_pins [slow_data_pins $slew_limit]
-note "slew: [llength $slow_pins] data pins at or above $slew_limit ps"
+proc through_hold {driver_pin} {
+  set slacks {}
+  foreach corner {fast slow} {
+    set path [lindex [find_timing_paths -through $driver_pin -path_delay min -corner $corner] 0]
+    lappend slacks [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+  }
+  return $slacks
+}
+
+proc through_hold_kept {before after} {
+  foreach was $before now $after {
+    if {$now < min($was, $::hold_margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set slow_pins [slow_data_pins]
+note "slew: [llength $slow_pins] data pins within 3% of their limit"
 set slew_swaps 0
 foreach pin $slow_pins {
-  set name   [get_full_name $pin]
-  set before [pin_slew $pin]
-  set driver [net_driver_inst $pin]
-  while {$driver ne "NULL" && $before >= $slew_limit} {
+  set name       [get_full_name $pin]
+  set aim        [pin_slew_aim $pin]
+  set before     [pin_slew $pin]
+  set driver_pin [net_driver_pin $pin]
+  set driver     [expr {$driver_pin eq "" ? "NULL" : [pin_inst $driver_pin]}]
+  while {$driver ne "NULL" && $before >= $aim} {
     set master [vt_master $driver 1]
     if {$master eq "NULL"} break
     set old          [$driver getMaster]
     set guard_before [guard_slacks $slew_guards]
+    set hold_before  [through_hold $driver_pin]
     $driver swapMaster $master
     set after [pin_slew $pin]
     if {$after < $before - 0.1 &&
-        [guards_hold $slew_guards $guard_before [guard_slacks $slew_guards]]} {
+        [guards_hold $slew_guards $guard_before [guard_slacks $slew_guards]] &&
+        [through_hold_kept $hold_before [through_hold $driver_pin]]} {
       note [format "slew  %-40s %-28s -> %-28s %s %6.1f -> %6.1f ps" \
                 [$driver getName] [$old getName] [$master getName] $name $before $after]
       set before $after
@@ -297,11 +330,11 @@ foreach pin $slow_pins {
       break
     }
   }
-  if {$before >= $slew_limit} {
-    note [format "slew: %s still at %.1f ps" $name $before]
+  if {$before >= $aim} {
+    note [format "slew: %s still at %.1f ps, aim %.1f ps" $name $before $aim]
   }
 }
-note "slew: $slew_swaps swaps, [llength [slow_data_pins $slew_limit]] data pins still at or above $slew_limit ps"
+note "slew: $slew_swaps swaps, [llength [slow_data_pins]] data pins still within 3% of their limit"
 
 # ============================================================================
 # After
