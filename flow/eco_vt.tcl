@@ -143,6 +143,31 @@ proc clock_driver {inst} {
   return NULL
 }
 
+# Leaf buffer of a register and the buffers above it, up to count cells and
+# never past a clock gate. In run r27 one scan path missed hold by 0.7 ps
+# at FF with its launch leaf already RVT and its capture leaf SLVT, while
+# a halfway buffer above the capture leaf gave 62 ps of its delay.
+proc clock_buffers_above {inst count} {
+  set cell [clock_driver $inst]
+  if {$cell eq "NULL"} {
+    return {}
+  }
+  set cells [list $cell]
+  while {[llength $cells] < $count && [string match "BUF*" [[$cell getMaster] getName]]} {
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set cell NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "NULL" || ![string match "BUF*" [[$cell getMaster] getName]]} break
+    lappend cells $cell
+  }
+  return $cells
+}
+
 # One pass over the endpoints below the margin. step is +1 for a faster cell,
 # -1 for a slower one.
 proc swap_pass {side corner margin step guards} {
@@ -171,11 +196,13 @@ proc swap_pass {side corner margin step guards} {
       set path  [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0]
       set start [pin_inst [get_property $path startpoint]]
       lappend trials [list $end 1] [list $end -1]
-      if {$start ne "NULL" && [clock_driver $start] ne "NULL"} {
-        lappend trials [list [clock_driver $start] -1]
+      if {$start ne "NULL"} {
+        foreach cell [clock_buffers_above $start 3] {
+          lappend trials [list $cell -1]
+        }
       }
-      if {[clock_driver $end] ne "NULL"} {
-        lappend trials [list [clock_driver $end] 1]
+      foreach cell [clock_buffers_above $end 3] {
+        lappend trials [list $cell 1]
       }
     }
     foreach trial $trials {
