@@ -944,7 +944,9 @@ Step    Action
         the slow corner take the next faster threshold voltage, the
         slowest stage first, and on every path within 3 ps of a hold miss
         at the fast corner the next slower one, or the capture register
-        either. Last, the driver of any data pin within 3% of its slew
+        either, or one of the three clock buffers nearest each register
+        below its gate (slower at the launch register, faster at the
+        capture register). Last, the driver of any data pin within 3% of its slew
         limit at the slow corner (310 ps for the cells, 220 ps for the
         SRAM views) takes the next faster threshold voltage, one step at a
         time while the pin gains and while the hold of every path through
