@@ -448,6 +448,6 @@ or run that covers it.
        table still gave r27 as stopped at the flow of commit 444d3ec.
      - minor
      - Run r27 was restarted from its tree step with the route stage of
-       commit 781db7a and the ECO stage of the commit that adds this
-       table's cases. The runs table and its record say so.
+       commit 781db7a and the ECO stage of commit 52f12da. The runs table
+       and its record say so.
      - runs table, run r27

@@ -16,12 +16,10 @@ signals on M2 to M7. M8 and M9 carry only its power grid, and the supply
 pins are on M9. The function is described in the specification, the ports
 and registers in the interface notes.
 
-Figures in this datasheet name the run and database they come from. Run r26
-is the current implementation run, with both power ratios met. It is not
-signed off, because the broadcast data inputs have no input buffer and one
-data pin and one register clock pin exceed their slew limits (see the
-README). Figures marked r21 come from release 1.0, whose pins,
-outline and interface timing budgets run r26 keeps; its clock tree and
+Figures in this datasheet name the run and database they come from. Run r27
+is release 1.1, signed off in both modes with both power ratios met.
+Figures marked r21 come from release 1.0, whose pins,
+outline and interface timing budgets run r27 keeps; its clock tree and
 hold margins differ. Its broadcast registers stand at the west edge
 beside their input pins (specification section 7.2). Figures marked r10 come from run r10's placed and
 clock tree databases, whose floorplan and pins runs r20 and r21 build unchanged.
@@ -86,10 +84,10 @@ model given as the slow one (64.5 ps off on the setup of ``op_valid`` on
 the r10 clock tree database) and on a LEF with one pin moved (``make
 check-views-selftest``).
 
-On the final database of run r26, ``make handoff-only check-views`` wrote
+On the final database of run r27, ``make handoff-only check-views`` wrote
 the three models and the views check passed (``check_views: PASS``). The
-check arcs of every corner agreed to 0.0 ps and the clock-to-output arcs
-of ``prob_valid`` within 0.4 ps. A fast model given as the typical one
+clock-to-output arcs of ``prob_valid`` agreed with the block within 0.4 ps
+at every corner. A fast model given as the typical one
 fails the check, by 4.0 to 35.4 ps on the checks of ``op_valid`` and
 100.4 ps on the clock-to-output arc of ``prob_valid`` (tried on a clock
 tree database, ``make check-views-selftest``).
@@ -206,16 +204,16 @@ arrivals.
 Corner  Mean (ps)     Range (ps)      SRAM clock pins   ``axi_clk``
                                       (ps)              registers (ps)
 ======  ============  ==============  ================  ==================
-SS      535.8         394.9 to 674.3  486.5 to 647.0    529.9 to 534.5
-FF      314.1         232.6 to 416.4  280.4 to 405.3    309.6 to 317.0
+SS      506.0         382.7 to 618.5  497.7 to 572.9    509.3 to 514.1
+FF      301.1         220.7 to 381.4  278.8 to 355.3    303.6 to 311.2
 ======  ============  ==============  ================  ==================
 
-These figures come from the final database of run r26 with its extracted
+These figures come from the final database of run r27 with its extracted
 wires (``make handoff-figures``, a session of each corner alone). The
 lowest arrivals are the broadcast bank's data registers, which are clocked
-early on purpose (section 4). One SRAM clock pin stands 111 ps after the
+early on purpose (section 4). One SRAM clock pin stands 67 ps after the
 mean at SS, and the read and write paths of that macro meet timing in
-sign-off. Run r25 gave means of 512.7 ps at SS and 310.6 ps at FF.
+sign-off. Run r26 gave means of 535.8 ps at SS and 314.1 ps at FF.
 
 5.2 Register Clock and ``axi_phase``
 ------------------------------------
@@ -350,6 +348,9 @@ VSS   2%                  0.93% (6.5 mV)              sign-off of run r21
 VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r26
                           1)
 VSS   2%                  0.89% (6.2 mV)              sign-off of run r26
+VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r27
+                          1)
+VSS   2%                  0.88% (6.2 mV)              sign-off of run r27
 ====  ==================  ==========================  ========================
 
 8.3 Power
@@ -362,24 +363,23 @@ specification's figures.
 ===============================  =========  =========  ======
 Group                            full_load  half_load  idle
 ===============================  =========  =========  ======
-clock network                    4.723      2.917      0.918
-broadcast registers              0.542      0.547      0.543
+clock network                    4.772      2.934      0.906
+broadcast registers              0.544      0.548      0.544
 ungated flops                    0.143      0.131      0.120
-rest of the logic                23.152     13.011     2.301
-leakage                          0.046      0.047      0.065
-standard cells                   28.606     16.653     3.947
+rest of the logic                23.270     13.153     2.469
+leakage                          0.046      0.047      0.066
+standard cells                   28.775     16.813     4.105
 macros (4 x 6.0 + 2 x 1.5)       27.000     27.000     27.000
-block                            55.606     43.653     30.947
+block                            55.775     43.813     31.105
 ===============================  =========  =========  ======
 
 These figures come from the project's power check on the final database
-of run r26 with its SPEF, where idle takes 13.8% and half load 58.2% of
+of run r27 with its SPEF, where idle takes 14.3% and half load 58.4% of
 the standard-cell power at full load, within the specification's 15% and
 60%. Run r21 gave 19.7% and 61.0%. The broadcast bus, whose output wires
-switch in every workload, takes most of the idle figure (2.26 mW in its
-output drivers and repeaters). The broadcast inputs have no input buffer
-in run r26, and sign-off requires one, which will add about 0.15 mW at
-idle (an estimate from run r25). The rows other than the first two are the check's groups,
+switch in every workload, takes most of the idle figure (2.28 mW in its
+output drivers and repeaters, 0.16 mW in the input buffers that sign-off
+requires at its ports). The rows other than the first two are the check's groups,
 which ``make power-report`` splits further by unit.
 
 9 Hold Margin at the Tile
@@ -397,30 +397,30 @@ interface is listed below, in ps.
 ==================  ========  ========  ========  ========
 Interface           Setup SS  Hold SS   Setup FF  Hold FF
 ==================  ========  ========  ========  ========
-operand stream      236.6     39.9      432.0     14.4
-operand ready       517.5     116.0     610.3     40.3
-pattern stream      36.4      23.9      256.8     12.4
-pattern ready       358.9     144.8     471.4     54.0
-broadcast in        170.0     51.6      366.4     25.1
-broadcast out       194.6     104.3     301.5     50.8
-probabilities       443.1     107.4     562.9     51.6
-probability ready   143.9     43.7      400.0     15.9
-register in         730.2     130.5     977.4     60.2
-register out        1,040.5   109.6     1,139.4   47.3
-``axi_phase``       248.9     99.3      442.8     43.5
-scan in (func)      294.8     38.3      547.9     31.1
-scan out (func)     367.3     120.0     629.4     53.1
+operand stream      232.5     54.0      430.4     21.1
+operand ready       485.3     147.2     596.5     54.6
+pattern stream      44.1      31.7      260.6     18.0
+pattern ready       356.2     149.4     472.7     54.9
+broadcast in        190.8     44.7      368.9     26.1
+broadcast out       148.6     139.0     277.0     63.1
+probabilities       449.0     85.4      564.1     41.5
+probability ready   136.9     50.7      397.1     16.6
+register in         758.3     130.9     990.6     57.4
+register out        1,040.0   109.6     1,139.2   47.4
+``axi_phase``       285.5     72.3      463.2     41.4
+scan in (func)      365.2     29.7      586.7     30.4
+scan out (func)     444.7     130.9     671.9     61.2
 ==================  ========  ========  ========  ========
 
-The figures come from the final database of run r26 (``make
+The figures come from the final database of run r27 (``make
 handoff-figures``), with the functional constraints and the ``clk`` pin
 undriven. Every interface meets setup and hold at both corners. The
-narrowest are the pattern stream's setup at SS (36.4 ps) and the pattern
-and operand streams' hold at FF (12.4 and 14.4 ps). The broadcast inputs
-keep 51.6 ps of hold at SS and 25.1 ps at FF with no cell in front of
-their registers, because the bank is clocked early (section 4). Run r25
-gave 12.4 ps of setup at SS on the operand stream and 25.3 ps of hold at
-FF on the probabilities.
+narrowest are the pattern stream's setup at SS (44.1 ps) and the
+probability ready and pattern streams' hold at FF (16.6 and 18.0 ps). The
+broadcast inputs keep 44.7 ps of hold at SS and 26.1 ps at FF with only
+their input buffer in front of their registers, because the bank is
+clocked early (section 4). Run r26 gave 36.4 ps of setup at SS on the
+pattern stream and 12.4 ps of hold at FF on it.
 
 The figures of this section before commit d424314 showed negative hold at
 SS on five input interfaces (the broadcast inputs -49.2 ps, the scan inputs
@@ -433,8 +433,8 @@ When the tile uses the timing models instead, hold at the block's outputs
 is optimistic, because a model's clock-to-output arcs carry the late delay
 alone. The tile must then keep a hold margin at the block's outputs of at
 least the spread between early and late clock-to-output delay, or time hold
-flat. On the final database of run r26 that spread was 139.1 ps at SS
-and 81.0 ps at FF (``scan_out[9]``), with 5% OCV.
+flat. On the final database of run r27 that spread was 130.0 ps at SS
+and 76.3 ps at FF (``scan_out[4]``), with 5% OCV.
 
 10 Caveats
 ==========

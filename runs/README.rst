@@ -284,12 +284,12 @@ the specification's uncertainty. Area is the core.
      - 41,025
      - ``r26_power.rst``
    * - r27
-     - 444d3ec
-     - global route repair (stopped)
-     - -129.9 before repair
-     - not recorded
-     - not recorded
+     - 52f12da (tree step of 444d3ec, route of 781db7a)
+     - sign-off (``SIGNOFF PASS``, also with ``--release``), release 1.1
+     - +13.2
+     - 0
+     - +3.3
      - 0 on every layer
-     - not routed
+     - 0
      - 41,025
      - ``r27_port_buffers.rst``

@@ -10,9 +10,9 @@ cycle. It is built flat in ASAP7 at 850 MHz with six SRAM macros. The
 specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r26, colored by unit](runs/images/r26_final.png)
+![Routed layout of run r27, colored by unit](runs/images/r27_final.png)
 
-Routed layout of run r26, colored by unit: lane 0 blue, lane 1 green, key
+Routed layout of run r27, colored by unit: lane 0 blue, lane 1 green, key
 macros and score macros dark grey, broadcast bank orange, operand input
 purple, pattern walker pink, scale stage red, normalizer yellow, normalize
 pass teal, output stage brown, clock cells black, top-level cells light
@@ -21,32 +21,32 @@ one repeater of each broadcast output.
 
 ## Targets and results
 
-The figures below come from run r26, a whole rebuild from a clean build
-folder on this machine with `make signoff NUM_CORES=14` and the flow of
-commit 11d4f21 (RTL frozen at 55ddfe6), and its sign-off run in both
-modes (figures in [runs/signoff.csv](runs/signoff.csv)), unless another
-source is named. Both power ratios are met. The design is **not signed
-off**: `signoff` fails three items, listed in
-[signoff/pending](signoff/pending).
+The figures below come from run r27 on this machine at 14 threads, with
+the flow of commit 52f12da (RTL frozen at 55ddfe6), and its sign-off run
+in both modes (figures in [runs/signoff.csv](runs/signoff.csv)), unless
+another source is named. `signoff run signoff/attention_score.toml` gives
+`SIGNOFF PASS` (28 checks passed), and so does the same run with
+`--release` (29 passed), with [signoff/pending](signoff/pending) empty.
+Every own check passes on the final database. Run r27 is release 1.1.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +13.5 ps, no endpoint missed | sign-off r26 |
-| Hold at SS, TT and FF | >= 0 | +3.5 ps at FF in both modes, +12.1 ps at TT, +17.9 ps at SS | sign-off r26 |
-| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 38.9 ps at SS, 33.0 ps at TT, 32.7 ps at FF, none over; the 512 broadcast data registers are an offset group (specification 7.4) | sign-off r26 |
-| Clock slew at TT | <= 60 ps | **missed on one pin**: 70.1 ps at `u_pattern_walker/lane0_tag[2]`, every other of 8,567 register clock pins met | sign-off r26 |
-| Slew and capacitance | Liberty and SDC limits | **missed on one pin**: `u_key_store_1/place14456/A` 324.2 ps against 320 ps at SS, every other pin met | sign-off r26 |
-| A buffer or pad at every switching port | sign-off rule | **missed on the 512 broadcast data inputs**, which drive their registers directly | sign-off r26 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +13.2 ps, no endpoint missed | sign-off r27 |
+| Hold at SS, TT and FF | >= 0 | +3.3 ps at FF in both modes, +10.2 ps at TT, +15.5 ps at SS | sign-off r27 |
+| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | 35.7 ps at SS, 30.1 ps at TT, 33.5 ps at FF, none over; the 512 broadcast data registers are an offset group (specification 7.4) | sign-off r27 |
+| Clock slew at TT | <= 60 ps | 43.1 ps worst of 8,567 register clock pins | sign-off r27 |
+| Slew and capacitance | Liberty and SDC limits | worst slew 309 ps against 320 ps at SS (`port_repeater_98/A`), worst load 13.5 fF against 23.0 fF | sign-off r27 |
+| A buffer or pad at every switching port | sign-off rule | met | sign-off r27 |
 | Throughput | >= 995 scores per 1,000 cycles | 1,000 | bench `test=full_load` |
 | Row end to first probability | <= 32 cycles | 30 worst (`test=lengths`) | bench |
-| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r26 `goals` |
-| Routing layers | signals M1 to M7 | M2 to M7, no router violation, DRC and LVS pass | sign-off r26 |
-| Static IR drop at full load | <= 2% per rail | 1.11% (7.7 mV), no grid shape removed | sign-off r26 |
-| SLVT share | <= 32% of cells | 0.5% (383 of 81,310) | own check, r26 |
-| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r26 |
-| Idle power / full load | <= 15% | 13.8% on the final netlist with its parasitics (r21: 19.7%) | own check, r26 |
-| Half load power / full load | <= 60% | 58.2% on the final netlist with its parasitics (r21: 61.0%) | own check, r26 |
-| Standard cells | about 50,000 (estimate) | 81,310 placed with `LANES` = 2 | sign-off r26 |
+| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r27 `goals` |
+| Routing layers | signals M1 to M7 | M2 to M7, no router violation, DRC and LVS pass | sign-off r27 |
+| Static IR drop at full load | <= 2% per rail | 1.11% (7.7 mV), no grid shape removed | sign-off r27 |
+| SLVT share | <= 32% of cells | 0.5% (423 of 80,781) | own check, r27 |
+| Flops behind clock gates | >= 90% | 98.6% (8,449 of 8,566) | own check, r27 |
+| Idle power / full load | <= 15% | 14.3% on the final netlist with its parasitics (r21: 19.7%) | own check, r27 |
+| Half load power / full load | <= 60% | 58.4% on the final netlist with its parasitics (r21: 61.0%) | own check, r27 |
+| Standard cells | about 50,000 (estimate) | 80,781 placed with `LANES` = 2 | own check, r27 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (the two survivors in specification 9.1) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
 
@@ -57,35 +57,39 @@ full RTL (frozen), the testbench (eleven runs, all passing), mutants and
 coverage in continuous integration, the four-state reset check, the
 constraints of both modes, the floorplan with its fixed outline, the power
 grid (IR drop within 2%), port registers within their limits at every
-corner, setup and hold in both modes at every corner, routing with no
-violation, DRC and LVS, both power ratios, and the hand-off views of
-`make handoff` with the integration notes. The sign-off run of r26 gave 26
-checks passing and two failing (`electrical`, `clocks`). On r26's final
-netlist every own check passes: cells, the four-state reset check, the
-scan flush through all 16 chains, the power ratios (13.8% and 58.2%) and
-the floorplan check.
+corner, setup and hold in both modes at every corner, clock and data slew,
+a buffer at every switching port, routing with no violation, DRC and LVS,
+both power ratios of the specification, and the hand-off views of `make
+handoff` with the integration notes. Sign-off passes in both modes, with
+and without `--release`, and every own check passes on run r27's final
+netlist: cells, the four-state reset check, the scan flush through all 16
+chains, the power ratios (14.3% and 58.4%) and the floorplan check.
 
-Open, each in [signoff/pending](signoff/pending):
+Open:
 
-- The 512 broadcast data inputs have no input buffer. The tree step
-  removes the buffer of an input that drives only register data pins
-  beside its port (specification 7.4, step 1), and sign-off wants a buffer
-  at every switching port. Buffers added on the routed database left 1,024
-  router violations at the west edge, where the bank's registers stand
-  beside their pins. The flow now keeps every input buffer (run r27,
-  [runs/r27_port_buffers.rst](runs/r27_port_buffers.rst)), which raised
-  idle by 0.5 points at the tree step, so idle is expected near 14.3%
-  once routed. Run r27 was stopped in the repair after global routing.
-- One data pin at 324 ps against the Liberty limit of 320 ps at SS, at the
-  end of a wire from a BUFx5 to four lane 1 query registers.
-- One register clock pin at 70 ps against 60 ps at TT, below the pattern
-  walker's lane 0 gate. A faster threshold voltage on its leaf buffer
-  took only 3 ps off at SS, because the leaf's wire sets the edge.
+- Idle takes 14.3% of full load, inside the specification's 15% but above
+  the 14% aimed for as margin (run r26 reached 13.8% without the port
+  buffers that sign-off requires). The 887 input buffers take 0.16 mW at
+  idle, the broadcast output drivers and repeaters 2.28 mW, and the clock
+  network above the gates 0.70 mW against 0.6 mW aimed for. A tree step
+  with halfway buffers above the gates only beyond 80 um, tried on run
+  r27's placement, took 0.04 mW off (12.3% against 12.4% at the tree
+  step) and was not routed.
+- Review cases PR-10, PR-12 and PR-14 (doc/design_review.rst) wait for the
+  next route: the branch pass of the global-route clock step is to skip the
+  bank, use a smaller buffer above the gates, and take a prefix of its own.
+  Run r27 did not meet any of these cases.
 
-The idle clock network takes 0.92 mW against the 0.6 mW aimed for, and the
-halfway buffers above the gates are its largest part. The record is
-[runs/r26_power.rst](runs/r26_power.rst), and the power recovery of runs
-r22 to r25 is in [runs/r25_power.rst](runs/r25_power.rst).
+The record is [runs/r27_port_buffers.rst](runs/r27_port_buffers.rst); the
+power recovery of runs r22 to r26 is in
+[runs/r25_power.rst](runs/r25_power.rst) and
+[runs/r26_power.rst](runs/r26_power.rst).
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`, run r27's final database with
+`SIGNOFF PASS` in both modes and with `--release`, idle at 14.3% and half
+load at 58.4% of full load.
 
 ## Release 1.0
 
@@ -124,10 +128,12 @@ their records are in [runs/](runs/README.rst).
 
 A rebuild from a clean clone is `make signoff NUM_CORES=14`. The stages
 repeat exactly only at a fixed thread count, and the records name the
-count of each run. Run r26 on this machine (15 cores, 48 GB) took 7
-minutes from synthesis to detailed placement, 11 for the tree step, 23 for
-global routing with its repairs, 1 h 51 min for detailed routing (36 GB,
-62 minutes of it on one thread in iterations 9 to 12), 16 for the ECO and
-final stages, 14 for the sign-off run at 12 threads and 4 for the own
-checks, so a whole run takes about 3 h 5 min. `SIGNOFF_FLAGS`
+count of each run. On this machine (15 cores, 48 GB) run r26 took 7
+minutes from synthesis to detailed placement and 11 for the tree step;
+run r27, whose first stages' stamps match those of the current flow,
+took 92 minutes for routing (about 20 for global routing with its
+repairs and 1 h 11 min for detailed routing, 35 GB), 8 for the ECO and
+final stages, 13 for the sign-off run at 12 threads and 10 for the own
+checks. A whole run therefore takes about 2 h 20 min; run r27 was not
+rebuilt whole in one pass. `SIGNOFF_FLAGS`
 takes `--record` or `--release`, never both in one run.
