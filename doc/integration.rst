@@ -240,10 +240,10 @@ its clock after the reset is first sampled low, and its ready outputs rise
 within 4 edges after it is first sampled high.
 
 The two resets may be asserted and released in either order. ``axi_phase``
-must toggle while ``axi_rst_n`` is low. The core copies ``SCALE`` and
-``LENGTH`` at the first key beat of each head, so software must write them
-before the first head is offered whenever the reset values
-(``0x3E39`` and 256 tokens) do not serve.
+must toggle while ``axi_rst_n`` is low. Each head takes ``SCALE`` and
+``LENGTH`` as they stand when the operand port accepts its first key beat, so
+software must write a head's values before that beat is offered. After a
+register-interface reset they hold ``0x3E39`` and 256 tokens until written.
 
 A reset of one domain alone has the effects listed below.
 

@@ -155,8 +155,9 @@ both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, in either order, and
 ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle. The
 response follows in the next ``axi_clk`` cycle and is held until
 ``s_axi_bready``. A read is accepted with ``s_axi_arready`` for one cycle, and
-the data follows in the next cycle and is held until ``s_axi_rready``. A new
-request is not accepted while a response is waiting.
+the data follows in the next cycle and is held until ``s_axi_rready``. A write
+is not accepted while a write response waits, and a read is not accepted while
+read data waits. Neither channel waits for the other.
 
 4 Requests that meet
 ====================
@@ -178,10 +179,17 @@ New head against rows in flight             the first key beat of the new head
 Register write against rows in flight       no effect on them: ``SCALE`` and
                                             ``LENGTH`` are copied at the next
                                             head's first key beat
-Register write in the cycle in which a      the head takes the value held
-head's first key beat is accepted           before the write
+Write of ``SCALE`` or ``LENGTH`` against a  the write takes effect at the
+head's first key beat                       ``axi_clk`` edge that accepts it.
+                                            A head beat accepted at that
+                                            ``clk`` edge takes the value before
+                                            the write, and one accepted at a
+                                            later ``clk`` edge takes the new
+                                            value
 Read and write of one register accepted in  the read returns the value before
-the same cycle                              the write
+the same cycle                              the write. A read of ``SCALE`` or
+                                            ``LENGTH`` accepted at a later edge
+                                            returns the new value
 ``STATUS`` clear in the cycle in which the  the flag stays set
 core raises the flag
 Back-pressure against score-bank reuse      row ``r`` does not start until the
@@ -209,8 +217,8 @@ AXI transfer                                response is not sent
 After a core reset the QKV engine must start with the key rows of a head, the
 fetcher with the first beat of a row, and the P·V unit must drop a row whose
 last beat it has not received. After a register-interface reset software must
-write ``SCALE`` and ``LENGTH`` again before the next head starts, if the reset
-values do not serve.
+write ``SCALE`` and ``LENGTH`` again before the next head's first key beat is
+offered, if the reset values do not serve.
 
 6 Integration notes
 ===================

@@ -146,7 +146,8 @@ status flag ``saturated``. A negative zero is 0.
 
 The score of an index at or above the length of the head (register ``LENGTH``,
 section 4.3) is forced to ``0x8000`` and sets the status flag
-``index_range``. A forced score is not a saturation.
+``index_range``. Such an index sets only ``index_range``, whatever its key and
+query hold. A forced score is not a saturation.
 
 2.6 Exponent table
 ------------------
@@ -243,8 +244,8 @@ half of the key store of both lanes at the token address that the beat
 carries. The first key beat of a head is marked ``op_head``. The values of
 ``SCALE`` and ``LENGTH`` in the cycle in which that beat is accepted at the
 port travel with it and become the active scale and length of the core when
-it is written, and every row of the head uses the active values. Software can therefore write the next head's values at any time during
-the previous head.
+it is written, and every row of the head uses the active values. Software must
+write the next head's values before that head's first key beat is offered.
 
 The operand port has an input buffer of two beats, and beats are taken from
 it in order. A key beat is written only when every query already received has
@@ -281,7 +282,8 @@ Bits             Content
 A beat with count 0 is discarded whole, its row-end flag included, and sets
 the status flag ``pattern_error``. A row holds at most 256 indices. The 256th
 index of a row is issued as its last, the indices that follow up to the
-pattern's row end are discarded, and ``pattern_error`` is set.
+pattern's row end are discarded, and ``pattern_error`` is set once for the row,
+when its 256th index issues.
 
 3.3 Issue
 ---------
@@ -389,7 +391,8 @@ Offset     Name        Access  Reset           Content
 ``0x04``   ``LENGTH``  RW      ``0x00000100``  ``[8:0]`` number of key tokens of
                                                the next head, ``[31:9]`` read
                                                as 0
-``0x08``   ``STATUS``  RW1C    ``0x00000000``  sticky flags, write 1 to clear
+``0x08``   ``STATUS``  RW1C    ``0x00000000``  ``[3:0]`` sticky flags, write 1
+                                               to clear, ``[31:4]`` read as 0
 =========  ==========  ======  ==============  =================================
 
 Writes honor ``s_axi_wstrb`` per byte. ``SCALE`` and ``LENGTH`` are copied
@@ -400,8 +403,10 @@ of the head in progress.
 ----------------
 
 The flags of ``STATUS`` are listed below. A flag is set by the core and
-cleared by a write of 1 to its bit. A flag raised in the same cycle as its
-clear stays set.
+cleared by a write of 1 to its bit. A flag is set before the first probability
+of the row that raises it leaves the block, and ``pattern_error`` of a beat
+with count 0 is set two cycles after its handshake. A flag raised in the same
+cycle as its clear stays set.
 
 =====  =================  =================================================
 Bit    Name               Set when
