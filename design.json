@@ -66,6 +66,7 @@
       "+test=half_load",
       "+test=idle",
       "+test=backpressure",
+      "+test=half_rule",
       "+test=lengths",
       "+test=value_edges",
       "+test=errors",

@@ -312,6 +312,67 @@ def registers():
     return plain_case("registers", 106, 32, [20] * 4)
 
 
+# Alternating rows of 256 and 128, each exactly half the row before or longer
+def half_alternate():
+    return plain_case("half_alternate", 110, 256, [256, 128] * 16)
+
+
+# Random lengths under the half rule, with exact halves at chosen rows that
+# are never adjacent. A row before an exact half is drawn even and at least 64.
+def half_rule_lengths(generator, rows, halves, shortest=32, longest=256):
+    positions = set()
+    while len(positions) < halves:
+        position = generator.randrange(1, rows)
+        if not {position - 1, position, position + 1} & positions:
+            positions.add(position)
+
+    lengths = []
+    for row in range(rows):
+        previous = lengths[-1] if lengths else shortest
+        if row in positions:
+            lengths.append(previous // 2)
+            continue
+        low = max(shortest, (previous + 1) // 2)
+        if row + 1 in positions:
+            lengths.append(2 * generator.randint((max(low, 64) + 1) // 2, longest // 2))
+        else:
+            lengths.append(generator.randint(low, longest))
+    return lengths
+
+
+def half_random():
+    case = Case("half_random", 111)
+    generator = case.random
+    case.add_head(0x3E39, 256, random_keys(generator, 256, 1.2))
+    for size in half_rule_lengths(generator, 50, 15):
+        case.add_row(gaussian(generator, 1.2), random_indices(generator, 256, size))
+    return case
+
+
+ROW_CYCLE_LENGTHS = (1, 2, 3, 4, 6, 8, 12, 16, 28)
+
+
+def row_cycles():
+    rows = [size for size in ROW_CYCLE_LENGTHS for _ in range(24)]
+    return plain_case("row_cycles", 112, 256, rows)
+
+
+# Rows of 251 and 224 for a stall in the first pass, then random rows of 1
+# to 256 for the later stalls
+def stall_latency():
+    case = Case("stall_latency", 113)
+    generator = case.random
+    case.add_head(0x3E39, 256, random_keys(generator, 256, 1.2))
+    sizes = [251, 224] + [generator.randint(1, 256) for _ in range(36)] + [1, 256, 1, 7, 8, 256]
+    for size in sizes:
+        case.add_row(gaussian(generator, 1.2), random_indices(generator, 256, size))
+    return case
+
+
+def reset_row():
+    return plain_case("reset_row", 114, 256, [3])
+
+
 def value_edges():
     case = Case("value_edges", 107)
     generator = case.random
@@ -538,21 +599,36 @@ def check_heads(case, unit):
     return ""
 
 
+def check_half_random(case, unit):
+    lengths = [len(indices) for _, indices, _, _ in case.scored]
+    halves = sum(1 for before, after in zip(lengths, lengths[1:]) if 2 * after == before)
+    assert unit.status == 0
+    assert all(32 <= size <= 256 for size in lengths)
+    assert all(2 * after >= before for before, after in zip(lengths, lengths[1:]))
+    assert halves == 15
+    return "%d of %d rows exactly half the row before" % (halves, len(lengths))
+
+
 def check_clean(case, unit):
     assert unit.status == 0
     return ""
 
 
 CASES = [
-    (full_load,    check_full_load),
-    (lengths,      check_clean),
-    (backpressure, check_clean),
-    (value_edges,  check_value_edges),
-    (errors,       check_errors),
-    (heads,        check_heads),
-    (reset_pre,    check_clean),
-    (reset_post,   check_clean),
-    (registers,    check_clean),
+    (full_load,      check_full_load),
+    (lengths,        check_clean),
+    (backpressure,   check_clean),
+    (value_edges,    check_value_edges),
+    (errors,         check_errors),
+    (heads,          check_heads),
+    (reset_pre,      check_clean),
+    (reset_post,     check_clean),
+    (registers,      check_clean),
+    (half_alternate, check_clean),
+    (half_random,    check_half_random),
+    (row_cycles,     check_clean),
+    (stall_latency,  check_clean),
+    (reset_row,      check_clean),
 ]
 
 
@@ -586,7 +662,7 @@ def main():
                 folder.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
 
-        print("%-13s %4d operand %4d pattern %4d output %d heads status %x %s" % (
+        print("%-14s %4d operand %4d pattern %4d output %d heads status %x %s" % (
             case.name, len(case.operands), len(case.patterns), len(unit.beats),
             len(case.heads), unit.status, note))
 
