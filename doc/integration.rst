@@ -167,9 +167,9 @@ cycle (1,176 ps), and they have no hold requirement.
 
 The broadcast stage is one register stage on ``clk``. ``bcast_out_valid`` is
 ``bcast_in_valid`` one cycle later, and ``bcast_out_data`` holds
-``bcast_in_data`` of the last valid cycle. The stage shares only ``clk`` and
-the core reset with the rest of the block, so the block adds exactly one
-cycle to the broadcast bus.
+``bcast_in_data`` of the last valid cycle, in a core reset as at any other
+time. The stage shares only ``clk`` with the rest of the block and has no
+reset, so the block adds exactly one cycle to the broadcast bus.
 
 The 512 data registers of the broadcast stage are clocked earlier than the
 rest of the block, so that their inputs meet the 0 ps hold side without
@@ -236,8 +236,10 @@ Each domain has its own active-low asynchronous reset, ``rst_n`` for the
 core and ``axi_rst_n`` for the register interface. Each is synchronized by
 two flops on its own clock, so the domain enters and leaves reset on a clock
 edge. The ready and valid outputs of a domain fall within 4 rising edges of
-its clock after the reset is first sampled low, and its ready outputs rise
-within 4 edges after it is first sampled high.
+its clock after the reset is first sampled low, except ``bcast_out_valid``,
+which follows ``bcast_in_valid`` throughout. The ready outputs rise within 4
+edges after the reset is first sampled high, except that ``pat_ready`` waits
+for a waiting beat that holds a row end until its row's query is complete.
 
 The two resets may be asserted and released in either order. ``axi_phase``
 must toggle while ``axi_rst_n`` is low. Each head takes ``SCALE`` and
@@ -251,8 +253,8 @@ A reset of one domain alone has the effects listed below.
 Reset                     Effect
 ========================  ==================================================
 ``rst_n`` alone           every row in flight, query, pattern beat and
-                          unsent probability is dropped and
-                          ``bcast_out_valid`` is cleared. The key stores
+                          unsent probability is dropped, and the broadcast
+                          stage passes its beats. The key stores
                           keep their contents, and ``SCALE``, ``LENGTH``,
                           ``STATUS`` and the active scale and length keep
                           their values. The QKV engine must restart with the

@@ -192,11 +192,20 @@ the same cycle                              the write. A read of ``SCALE`` or
                                             returns the new value
 ``STATUS`` clear in the cycle in which the  the flag stays set
 core raises the flag
-Back-pressure against score-bank reuse      row ``r`` does not start until the
-                                            pass of row ``r - 2`` has read its
-                                            last word, so a stopped pass never
-                                            has its words overwritten
-Score write and pass read                   always different banks
+Back-pressure against score-buffer reuse    row ``r`` does not start until the
+                                            pass of row ``r - 4`` has read its
+                                            last word from buffer ``r mod 4``,
+                                            so a stopped pass never has its
+                                            words overwritten
+Score write and pass read in one bank       the write goes first and the read
+                                            waits a cycle, because the macro
+                                            has one port
+Row-end beat after back-pressure            the beat waits until the earlier
+                                            passes and output beats will end
+                                            within the latency bound
+Row-end beat waiting at a core reset        after the release the beat waits
+                                            for its row's query, as at any
+                                            other time
 Query beat for a register still in use      the beat waits in the two-beat
                                             input buffer until the register
                                             holds no row in flight, and
@@ -227,8 +236,8 @@ offered, if the reset values do not serve.
   cycle in mode ``func``, during ``axi_rst_n`` too.
 - ``scan_out`` is driven by the scan chains after scan insertion and is low in
   the RTL.
-- The broadcast bus shares only ``clk`` and the core reset with the block. Its
-  latency is exactly one cycle.
+- The broadcast bus shares only ``clk`` with the block. Its latency is
+  exactly one cycle, during a core reset as well.
 
 7 Test cases
 ============
@@ -246,7 +255,17 @@ Run                    Content
 ``test=half_load``     the same rows at one index every two cycles
 ``test=idle``          no operand, pattern or register traffic
 ``test=backpressure``  rows of 128, 64 and 128 with ``prob_ready`` low for 120
-                       cycles in a pass, then random back-pressure
+                       cycles in a pass, then random back-pressure, then
+                       a row of 251 with ``prob_ready`` low from 23 to 195
+                       cycles after its row-end handshake and a row of 224
+                       behind it, and stalls of 200 to 1,000 cycles in rows
+                       of 1 to 256, the latency bound checked on every row
+                       whose ``prob_ready`` stays high from its handshake
+``test=half_rule``     rows of 256 and 128 alternating, and random rows of 32
+                       to 256 that keep the half rule, with both streams
+                       offering a beat in every cycle, each at least 995
+                       scores per 1,000 cycles; cycles a row for rows of one
+                       length from 1 to 28
 ``test=lengths``       rows of 1 to 256 with short rows after long ones, the
                        latency bound checked on every row
 ``test=value_edges``   subnormals, zeros, largest values, signs, rounding ties,
@@ -254,7 +273,10 @@ Run                    Content
 ``test=errors``        indices at or above the length, NaN elements, a beat of
                        count 0, a row of more than 256 indices
 ``test=reset_core``    a core reset in mid-row and in mid-key-load, traffic
-                       continuing, an access in the first cycle after reset
+                       continuing, an access in the first cycle after reset;
+                       a row-end beat held through a core reset of 6 edges
+                       before its head and query arrive; broadcast beats in
+                       every cycle through a core reset of 10 edges
 ``test=reset_axi``     a register-interface reset in mid-traffic, an access in
                        the first cycle after reset
 ``test=registers``     register reads and writes, byte strobes, SLVERR, clears

@@ -257,7 +257,7 @@ load (two beats a token) plus the drain of the previous head's last row.
 
 A query row is two beats (elements 0 to 31, then 32 to 63). Rows are numbered
 from 0 after a core reset. Row ``r`` uses query register ``r mod 2`` of both
-lanes and score bank ``r mod 2``. A query beat of row ``r`` is written only
+lanes and score buffer ``r mod 4`` (section 3.5). A query beat of row ``r`` is written only
 when query register ``r mod 2`` holds no row in flight, so the next query is
 loaded while the current row is scored and a row change costs no cycle. The
 ``k``-th query row received pairs with the ``k``-th row of the pattern stream.
@@ -295,46 +295,75 @@ issue order. An index is issued only when:
 
 - its row's query is complete in both lanes,
 - for the first index of row ``r``, the normalize pass has read the last word
-  of row ``r - 2`` from score bank ``r mod 2``,
+  of row ``r - 4`` from score buffer ``r mod 4``,
+- for the first index of row ``r``, the walker's estimate of the end of pass
+  ``r - 2`` (section 3.4) is at most 14 cycles away, or 13 for a row of one
+  index, so that this pass has read its last word before row ``r`` writes the
+  same macro,
 - for every index, the scoring pipeline behind the walker is free, which it
   always is, because nothing behind the walker stalls.
 
 The scoring pipeline from the walker to the score buffer never stalls. Output
 back-pressure stops only the normalize pass and the output FIFO, and reaches
-the walker only through the score-bank occupancy.
+the walker only through the buffer occupancy and a stall signal, which is high
+in every cycle in which the pass has a word to read and does not read it or
+the output FIFO holds a beat.
 
 3.4 Pattern acceptance and the latency bound
 --------------------------------------------
 
 The first probability of a row leaves the block (``prob_valid`` high) within
-32 cycles of the handshake of the pattern beat that holds the row's end, when
-``prob_ready`` is held high. The count starts at that handshake because the
-P·V unit sees nothing earlier.
+32 cycles of the handshake of the pattern beat that holds the row's end,
+whenever ``prob_ready`` is high from that handshake to that probability,
+whatever back-pressure came before. The count starts at that handshake
+because the P·V unit sees nothing earlier.
 
 The walker accepts a pattern beat only when at most two indices will be left in
-hand, so the row-end index issues at most 10 cycles after its handshake. The
+hand, so the row-end index issues at most 10 cycles after its handshake. A
+beat that holds a row end also waits until its row's query is complete. The
 pass drains two scores a cycle, twice the scoring rate, so it keeps ahead of
 the scoring whenever a row is at least half as long as the row before it. A
 shorter row would wait for the previous row's pass, so the walker holds off a
-beat that holds a row end until the passes of the earlier rows will end in
-time for the bound. The hold is decided from the waiting beat's row-end flag
+beat that holds a row end until the passes of the earlier rows and the output
+beats ahead of the row will be done in time for the bound.
+
+The walker keeps for each score buffer an estimate of the cycles until the
+pass of its latest row reads its last word, and one of the cycles until the
+last index in hand issues. Each is loaded when a row-end beat has been
+accounted, three cycles after its handshake, and counts down by one in every
+cycle in which the stall signal of section 3.3 was low in the cycle before. A
+stall of the pass, or a beat stored in the output FIFO, delays every later
+pass and output beat by at most one cycle for each such cycle, so the
+estimates stay upper bounds after back-pressure. The stall signal comes from
+the east region through a register, so in the cycle after a stall cycle an
+estimate may be one cycle short. In that cycle the walker takes no beat that
+may hold a row end and issues no first index of a row, and the accounting
+adds the cycle. The hold is decided from the waiting beat's row-end flag
 and count while ``pat_valid`` is high, so it costs a bubble only when a beat
 must be accepted in the cycle after another handshake and a hold is possible.
 
-The cost of the rules is listed below.
+The cost of the rules is listed below. The cycles a row for short rows are
+those of the bench run ``half_rule``, with both streams offering a beat in
+every cycle.
 
 ================================================  ===========================
 Case                                              Cost
 ================================================  ===========================
-Rows of two indices or more, each at least half   none
-as long as the row before, beats full except the
+Rows of 8 indices or more, each at least half as  none
+long as the row before, beats full except the
 last of each row
-Row of one index                                  one cycle (its query takes
-                                                  two operand beats)
+Rows of fewer than 8 indices, back to back        5.0 cycles a row for 1
+                                                  index, 5.5 for 2, 5.9 for
+                                                  3, 6.4 for 4 and 7.4 for 6,
+                                                  because the first index of
+                                                  row ``r`` waits until pass
+                                                  ``r - 4`` has released its
+                                                  buffer
 Row shorter than half the previous row            its end beat waits for the
                                                   previous pass
-Row ``r`` starts before pass ``r - 2`` has read   the first index waits for
-its last word (short rows, or back-pressure)      the pass
+Row-end beat after back-pressure                  waits until the earlier
+                                                  passes and output beats will
+                                                  end in time
 New head                                          drain of the last row, then
                                                   two operand beats a token
 ================================================  ===========================
@@ -342,16 +371,19 @@ New head                                          drain of the last row, then
 3.5 Score buffer and normalize pass
 -----------------------------------
 
-The normalizer writes two scores to a 32-bit word of the row's bank, position
-``p`` at word ``p / 2``, bits ``[15:0]`` for even ``p`` and ``[31:16]`` for
-odd ``p``. A row ending at an even position writes 0 in the upper half of its
-last word. A row uses at most 128 words, so the upper half of each macro is
-unused.
+A row uses at most 128 words, so each score macro holds two buffers. Score
+buffer ``b`` is half ``b[1]`` (addresses ``128 b[1]`` to ``128 b[1] + 127``) of
+bank ``b[0]``, and row ``r`` uses buffer ``r mod 4``. The normalizer writes
+two scores to a 32-bit word of the row's buffer, position ``p`` at word
+``p / 2``, bits ``[15:0]`` for even ``p`` and ``[31:16]`` for odd ``p``. A
+row ending at an even position writes 0 in the upper half of its last word.
 
 When a row's sum is final the reciprocal is formed, and the pass reads the row
 back, one word a cycle, computes two probabilities a cycle and packs them into
-output beats. Passes run in row order. A bank is released to the walker when
-the pass has read its last word.
+output beats. Passes run in row order, and up to four finished rows wait for
+the pass. Each macro has one port, so a pass read waits while the normalizer
+writes the same bank. A buffer is released to the walker when the pass has
+read its last word.
 
 3.6 Output
 ----------
@@ -369,9 +401,10 @@ sum in bits ``[39:16]``.
 ``bcast_out_data`` and ``bcast_out_valid`` in cycle ``t + 1`` equal
 ``bcast_in_data`` and ``bcast_in_valid`` in cycle ``t``, except that the data
 register loads only in cycles where ``bcast_in_valid`` is high and holds its
-value otherwise. The valid register is clocked every cycle and is cleared by
-the core reset. The stage shares only the clock and the core reset with the
-rest of the block.
+value otherwise. The valid register is clocked every cycle. Both hold in a
+core reset as at any other time, because the bus has no ready and cannot
+refuse a beat. The stage shares only the clock with the rest of the block and
+takes no part in either reset.
 
 4 Registers
 ===========
@@ -461,7 +494,8 @@ by two flops on its own clock, so a domain enters and leaves reset on a clock
 edge. Every unit registers the synchronized reset once before use. Control
 registers take a synchronous reset, because the kit's scan flops have no
 asynchronous reset, and the reset is ORed into every clock-gate enable so
-that it reaches gated flops. Datapath registers have no reset. ``test_mode``
+that it reaches gated flops. Datapath registers and the broadcast stage
+(section 3.7) have no reset. ``test_mode``
 bypasses both synchronizers.
 
 Ready and valid outputs are registers cleared by the same registered reset as
@@ -471,14 +505,17 @@ Transfers completed before the outputs fall are accepted and then dropped with
 the rest of the domain's state.
 
 The timing seen at the ports is listed below, counted in rising edges of the
-domain's clock after the edge at which the reset input is first sampled.
+domain's clock after the edge at which the reset input is first sampled. A
+waiting pattern beat that holds a row end follows the hold of section 3.4
+after a release, as at any other time.
 
 ================================================  =========================
 Event                                             Edge
 ================================================  =========================
-Ready and valid outputs of the domain low         at most 4
-Ready outputs high again after release            at most 4 after the edge
-                                                  at which the input is
+Ready and valid outputs of the domain low,        at most 4
+except ``bcast_out_valid``
+Ready outputs high again after release, for a     at most 4 after the edge
+waiting beat that holds no row end                at which the input is
                                                   first sampled high
 ================================================  =========================
 
@@ -489,7 +526,8 @@ interface cannot leave reset.
 -------------------------------
 
 A core reset alone drops every row in flight, every query, every pattern beat
-and every probability not yet sent, and clears ``bcast_out_valid``. The key
+and every probability not yet sent. The broadcast stage passes its beats as
+at any other time. The key
 stores keep their contents, but the row format has no start mark, so after a
 core reset the unit expects a new head (key rows first) on the operand stream
 and the first index of a new row on the pattern stream. The neighbors follow

@@ -89,7 +89,7 @@ module attention_score (
   wire [7:0]    issue_index [0:LANES-1];
   wire [3:0]    issue_tag   [0:LANES-1];
   wire          row_open;
-  wire          row_open_bank;
+  wire [1:0]    row_open_buffer;
   wire          row_issued;
   wire          issuing;
 
@@ -111,27 +111,30 @@ module attention_score (
 
   // row back end
   wire          buffer_write;
+  wire          buffer_last;
   wire          buffer_bank;
   wire [6:0]    buffer_address;
   wire [31:0]   buffer_data;
   wire          row_done;
-  wire          row_bank;
   wire [15:0]   row_max;
   wire [23:0]   row_sum;
   wire [8:0]    row_length;
   wire          buffer_read;
-  wire          buffer_read_bank;
+  wire [1:0]    buffer_read_buffer;
   wire [6:0]    buffer_read_address;
   wire [31:0]   buffer_read_data;
-  wire          bank_release;
-  wire          release_bank;
-  wire [1:0]    bank_busy;
+  wire          buffer_release;
+  wire [1:0]    release_buffer;
+  wire [3:0]    buffer_busy;
+  wire          pass_stall;
   wire          beat_valid;
   wire [63:0]   beat_data;
   wire [3:0]    beat_keep;
   wire          beat_last;
   wire [39:0]   beat_stats;
   wire [3:0]    fifo_free;
+  wire          output_backlog;
+  wire          output_stall;
 
   // ==========================================================================
   // Clocks, resets and registers
@@ -220,7 +223,8 @@ module attention_score (
     .pat_ready         (pat_ready),
     .active_length     (active_length),
     .query_complete    (query_complete),
-    .bank_busy         (bank_busy),
+    .buffer_busy       (buffer_busy),
+    .stall             (output_stall),
     .lane0_issue_valid (issue_valid[0]),
     .lane0_issue_index (issue_index[0]),
     .lane0_issue_tag   (issue_tag[0]),
@@ -228,7 +232,7 @@ module attention_score (
     .lane1_issue_index (issue_index[1]),
     .lane1_issue_tag   (issue_tag[1]),
     .row_open          (row_open),
-    .row_open_bank     (row_open_bank),
+    .row_open_buffer   (row_open_buffer),
     .row_issued        (row_issued),
     .issuing           (issuing),
     .pattern_error     (pattern_error)
@@ -333,11 +337,11 @@ module attention_score (
     .score          (score),
     .score_tag      (score_tag),
     .buffer_write   (buffer_write),
+    .buffer_last    (buffer_last),
     .buffer_bank    (buffer_bank),
     .buffer_address (buffer_address),
     .buffer_data    (buffer_data),
     .row_done       (row_done),
-    .row_bank       (row_bank),
     .row_max        (row_max),
     .row_sum        (row_sum),
     .row_length     (row_length)
@@ -347,36 +351,39 @@ module attention_score (
     .clk           (clk),
     .rst           (core_reset),
     .test_en       (scan_en),
-    .write         (buffer_write),
-    .write_bank    (buffer_bank),
-    .write_address (buffer_address),
-    .write_data    (buffer_data),
-    .read          (buffer_read),
-    .read_bank     (buffer_read_bank),
-    .read_address  (buffer_read_address),
-    .read_data     (buffer_read_data),
-    .row_open      (row_open),
-    .row_open_bank (row_open_bank),
-    .bank_release  (bank_release),
-    .release_bank  (release_bank),
-    .bank_busy     (bank_busy)
+    .write           (buffer_write),
+    .write_last      (buffer_last),
+    .write_bank      (buffer_bank),
+    .write_address   (buffer_address),
+    .write_data      (buffer_data),
+    .read            (buffer_read),
+    .read_buffer     (buffer_read_buffer),
+    .read_address    (buffer_read_address),
+    .read_data       (buffer_read_data),
+    .row_open        (row_open),
+    .row_open_buffer (row_open_buffer),
+    .buffer_release  (buffer_release),
+    .release_buffer  (release_buffer),
+    .buffer_busy     (buffer_busy)
   );
 
   normalize_pass u_normalize_pass (
     .clk          (clk),
     .rst          (core_reset),
     .test_en      (scan_en),
-    .row_done     (row_done),
-    .row_bank     (row_bank),
-    .row_max      (row_max),
-    .row_sum      (row_sum),
-    .row_length   (row_length),
-    .read         (buffer_read),
-    .read_bank    (buffer_read_bank),
-    .read_address (buffer_read_address),
-    .read_data    (buffer_read_data),
-    .bank_release (bank_release),
-    .release_bank (release_bank),
+    .row_done          (row_done),
+    .row_max           (row_max),
+    .row_sum           (row_sum),
+    .row_length        (row_length),
+    .buffer_write      (buffer_write),
+    .buffer_write_bank (buffer_bank),
+    .read              (buffer_read),
+    .read_buffer       (buffer_read_buffer),
+    .read_address      (buffer_read_address),
+    .read_data         (buffer_read_data),
+    .buffer_release    (buffer_release),
+    .release_buffer    (release_buffer),
+    .stall             (pass_stall),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_keep    (beat_keep),
@@ -395,6 +402,7 @@ module attention_score (
     .beat_last  (beat_last),
     .beat_stats (beat_stats),
     .fifo_free  (fifo_free),
+    .backlog    (output_backlog),
     .prob_valid (prob_valid),
     .prob_data  (prob_data),
     .prob_keep  (prob_keep),
@@ -403,13 +411,14 @@ module attention_score (
     .prob_ready (prob_ready)
   );
 
+  assign output_stall = pass_stall | output_backlog;
+
   // ==========================================================================
   // Broadcast and scan
   // ==========================================================================
 
   broadcast_stage u_broadcast_stage (
     .clk       (clk),
-    .rst       (core_reset),
     .test_en   (scan_en),
     .in_data   (bcast_in_data),
     .in_valid  (bcast_in_valid),

@@ -4,7 +4,6 @@
 
 module broadcast_stage (
   input  wire         clk,
-  input  wire         rst,
   input  wire         test_en,
   input  wire [511:0] in_data,
   input  wire         in_valid,
@@ -12,19 +11,14 @@ module broadcast_stage (
   output wire         out_valid
 );
 
-  reg         reset_q;
   reg         valid_q;
   reg [511:0] data_q;
 
   wire        data_clk;
 
-  always @(posedge clk) begin
-    reset_q <= rst;
-  end
-
-  // The data gate is enabled by the port valid alone. The data register has
-  // no reset, and loading it during a reset would change bcast_out_data in a
-  // cycle without a valid beat.
+  // The stage takes no part in the core reset, because the bus has no ready
+  // and every beat must leave one cycle after it enters. The valid register
+  // copies its input in every cycle, so it is known without a reset.
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (in_valid),
@@ -37,11 +31,7 @@ module broadcast_stage (
   end
 
   always @(posedge clk) begin
-    if (reset_q) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= in_valid;
-    end
+    valid_q <= in_valid;
   end
 
   assign out_data  = data_q;

@@ -7,16 +7,18 @@ module normalize_pass (
   input  wire        rst,
   input  wire        test_en,
   input  wire        row_done,
-  input  wire        row_bank,
   input  wire [15:0] row_max,
   input  wire [23:0] row_sum,
   input  wire [8:0]  row_length,
+  input  wire        buffer_write,
+  input  wire        buffer_write_bank,
   output wire        read,
-  output wire        read_bank,
+  output wire [1:0]  read_buffer,
   output wire [6:0]  read_address,
   input  wire [31:0] read_data,
-  output wire        bank_release,
-  output wire        release_bank,
+  output wire        buffer_release,
+  output wire [1:0]  release_buffer,
+  output wire        stall,
   output wire        beat_valid,
   output wire [63:0] beat_data,
   output wire [3:0]  beat_keep,
@@ -35,21 +37,20 @@ module normalize_pass (
 
   wire        reciprocal_busy;
   wire        reciprocal_done;
-  wire        reciprocal_slot;
+  wire [1:0]  reciprocal_slot;
   wire [15:0] reciprocal_inverse;
   wire [7:0]  reciprocal_base;
 
-  wire        entry_bank [0:1];
-  wire [7:0]  entry_max [0:1];
-  wire [23:0] entry_sum [0:1];
-  wire [6:0]  entry_last_word [0:1];
-  wire        entry_odd [0:1];
-  wire [15:0] entry_inverse [0:1];
-  wire [7:0]  entry_base [0:1];
+  wire [7:0]  entry_max [0:3];
+  wire [23:0] entry_sum [0:3];
+  wire [6:0]  entry_last_word [0:3];
+  wire        entry_odd [0:3];
+  wire [15:0] entry_inverse [0:3];
+  wire [7:0]  entry_base [0:3];
 
-  reg         write_slot;
-  reg  [1:0]  queued;
-  reg         pass_slot;
+  reg  [1:0]  write_slot;
+  reg  [3:0]  queued;
+  reg  [1:0]  pass_slot;
   reg  [6:0]  read_word;
 
   wire        word_last;
@@ -60,14 +61,14 @@ module normalize_pass (
 
   reg         fetch_valid;
   reg         fetch_beat;
-  reg         fetch_slot;
+  reg  [1:0]  fetch_slot;
   reg         fetch_odd;
   reg         fetch_last;
   reg         fetch_upper;
 
   reg         data_valid;
   reg         data_beat;
-  reg         data_slot;
+  reg  [1:0]  data_slot;
   reg         data_odd;
   reg         data_last;
   reg         data_upper;
@@ -79,7 +80,7 @@ module normalize_pass (
 
   reg         term_valid;
   reg         term_beat;
-  reg         term_slot;
+  reg  [1:0]  term_slot;
   reg         term_odd;
   reg         term_last;
   reg         term_upper;
@@ -99,7 +100,7 @@ module normalize_pass (
 
   reg         product_valid;
   reg         product_beat;
-  reg         product_slot;
+  reg  [1:0]  product_slot;
   reg         product_odd;
   reg         product_last;
   reg         product_upper;
@@ -177,65 +178,49 @@ module normalize_pass (
     .exponent_base (reciprocal_base)
   );
 
-  row_entry u_entry_0 (
-    .clk               (unit_clk),
-    .reset             (reset_q),
-    .test_en           (test_en),
-    .row_load          (row_done & ~write_slot),
-    .row_bank          (row_bank),
-    .row_max           (row_max[15:8]),
-    .row_sum           (row_sum),
-    .row_length        (row_length),
-    .inverse_load      (reciprocal_done & ~reciprocal_slot),
-    .inverse           (reciprocal_inverse),
-    .exponent_base     (reciprocal_base),
-    .bank              (entry_bank[0]),
-    .maximum           (entry_max[0]),
-    .sum               (entry_sum[0]),
-    .last_word         (entry_last_word[0]),
-    .odd_length        (entry_odd[0]),
-    .row_inverse       (entry_inverse[0]),
-    .row_exponent_base (entry_base[0])
-  );
+  // Entry k holds row r with r mod 4 = k, the row of score buffer k.
+  genvar slot;
 
-  row_entry u_entry_1 (
-    .clk               (unit_clk),
-    .reset             (reset_q),
-    .test_en           (test_en),
-    .row_load          (row_done & write_slot),
-    .row_bank          (row_bank),
-    .row_max           (row_max[15:8]),
-    .row_sum           (row_sum),
-    .row_length        (row_length),
-    .inverse_load      (reciprocal_done & reciprocal_slot),
-    .inverse           (reciprocal_inverse),
-    .exponent_base     (reciprocal_base),
-    .bank              (entry_bank[1]),
-    .maximum           (entry_max[1]),
-    .sum               (entry_sum[1]),
-    .last_word         (entry_last_word[1]),
-    .odd_length        (entry_odd[1]),
-    .row_inverse       (entry_inverse[1]),
-    .row_exponent_base (entry_base[1])
-  );
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+      row_entry u_entry (
+        .clk               (unit_clk),
+        .reset             (reset_q),
+        .test_en           (test_en),
+        .row_load          (row_done & (write_slot == slot)),
+        .row_max           (row_max[15:8]),
+        .row_sum           (row_sum),
+        .row_length        (row_length),
+        .inverse_load      (reciprocal_done & (reciprocal_slot == slot)),
+        .inverse           (reciprocal_inverse),
+        .exponent_base     (reciprocal_base),
+        .maximum           (entry_max[slot]),
+        .sum               (entry_sum[slot]),
+        .last_word         (entry_last_word[slot]),
+        .odd_length        (entry_odd[slot]),
+        .row_inverse       (entry_inverse[slot]),
+        .row_exponent_base (entry_base[slot])
+      );
+    end
+  endgenerate
 
   // An entry is reloaded only by the row_done of a row that started after
-  // its bank was released, at least 13 cycles later, so the last words of
+  // its buffer was released, at least 13 cycles later, so the last words of
   // the old row have left the pipeline by then and need no lock.
   always @(posedge unit_clk) begin
     if (reset_q) begin
-      write_slot <= 1'b0;
-      queued     <= 2'b00;
-      pass_slot  <= 1'b0;
+      write_slot <= 2'd0;
+      queued     <= 4'b0000;
+      pass_slot  <= 2'd0;
       read_word  <= 7'd0;
     end else begin
       if (row_done) begin
-        write_slot         <= ~write_slot;
+        write_slot         <= write_slot + 2'd1;
         queued[write_slot] <= 1'b1;
       end
       if (read_go & word_last) begin
         queued[pass_slot] <= 1'b0;
-        pass_slot         <= ~pass_slot;
+        pass_slot         <= pass_slot + 2'd1;
         read_word         <= 7'd0;
       end else if (read_go) begin
         read_word <= read_word + 7'd1;
@@ -248,21 +233,23 @@ module normalize_pass (
   // ==========================================================================
 
   // A read goes out only when the FIFO has room for every beat still in the
-  // pipeline plus the beat this read may complete. The pipeline never stalls
-  // after the read.
+  // pipeline plus the beat this read may complete, and the normalizer is not
+  // writing the same bank. The pipeline never stalls after the read.
   assign word_last = read_word == entry_last_word[pass_slot];
   assign word_beat = read_word[0] | word_last;
 
   assign in_flight = {2'd0, fetch_valid & fetch_beat} + {2'd0, data_valid & data_beat}
                    + {2'd0, term_valid & term_beat} + {2'd0, product_valid & product_beat};
   assign needed    = in_flight + {2'd0, word_beat};
-  assign read_go   = queued[pass_slot] & ({1'b0, needed} <= fifo_free);
+  assign read_go   = queued[pass_slot] & ({1'b0, needed} <= fifo_free) &
+                     ~(buffer_write & (buffer_write_bank == pass_slot[0]));
 
-  assign read         = read_go;
-  assign read_bank    = entry_bank[pass_slot];
-  assign read_address = read_word;
-  assign bank_release = read_go & word_last;
-  assign release_bank = entry_bank[pass_slot];
+  assign read           = read_go;
+  assign read_buffer    = pass_slot;
+  assign read_address   = read_word;
+  assign buffer_release = read_go & word_last;
+  assign release_buffer = pass_slot;
+  assign stall          = queued[pass_slot] & ~read_go;
 
   // ==========================================================================
   // Fetch and data stages

@@ -12,6 +12,7 @@ module prob_output (
   input  wire        beat_last,
   input  wire [39:0] beat_stats,
   output wire [3:0]  fifo_free,
+  output wire        backlog,
   output wire        prob_valid,
   output wire [63:0] prob_data,
   output wire [3:0]  prob_keep,
@@ -138,6 +139,7 @@ module prob_output (
   end
 
   assign fifo_free = free_q;
+  assign backlog   = stored;
 
   // ==========================================================================
   // Port registers

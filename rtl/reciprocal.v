@@ -7,11 +7,11 @@ module reciprocal (
   input  wire        reset,
   input  wire        test_en,
   input  wire        start,
-  input  wire        start_slot,
+  input  wire [1:0]  start_slot,
   input  wire [23:0] sum,
   output wire        busy,
   output wire        done,
-  output wire        done_slot,
+  output wire [1:0]  done_slot,
   output wire [15:0] inverse,
   output wire [7:0]  exponent_base
 );
@@ -25,7 +25,7 @@ module reciprocal (
   reg  [47:0] seed_entry;
 
   reg         seed_valid;
-  reg         seed_slot;
+  reg  [1:0]  seed_slot;
   reg  [8:0]  seed_low;
   reg  [15:0] seed_value;
   reg  [31:0] seed_complement;
@@ -34,13 +34,13 @@ module reciprocal (
   wire [31:0] residual;
 
   reg         residual_valid;
-  reg         residual_slot;
+  reg  [1:0]  residual_slot;
   reg  [16:0] residual_d;
   reg  [15:0] residual_seed;
   reg  [7:0]  residual_base;
 
   reg         partial_valid;
-  reg         partial_slot;
+  reg  [1:0]  partial_slot;
   reg  [24:0] partial_low;
   reg  [23:0] partial_high;
   reg  [7:0]  partial_base;

@@ -7,14 +7,12 @@ module row_entry (
   input  wire        reset,
   input  wire        test_en,
   input  wire        row_load,
-  input  wire        row_bank,
   input  wire [7:0]  row_max,
   input  wire [23:0] row_sum,
   input  wire [8:0]  row_length,
   input  wire        inverse_load,
   input  wire [15:0] inverse,
   input  wire [7:0]  exponent_base,
-  output wire        bank,
   output wire [7:0]  maximum,
   output wire [23:0] sum,
   output wire [6:0]  last_word,
@@ -27,7 +25,6 @@ module row_entry (
   wire        inverse_clk;
   wire [8:0]  last_position;
 
-  reg         bank_q;
   reg  [7:0]  max_q;
   reg  [23:0] sum_q;
   reg  [6:0]  last_word_q;
@@ -53,7 +50,6 @@ module row_entry (
   assign last_position = row_length - 9'd1;
 
   always @(posedge row_clk) begin
-    bank_q      <= row_bank;
     max_q       <= row_max;
     sum_q       <= row_sum;
     last_word_q <= last_position[7:1];
@@ -66,7 +62,6 @@ module row_entry (
     base_q    <= exponent_base;
   end
 
-  assign bank              = bank_q;
   assign maximum           = max_q;
   assign sum               = sum_q;
   assign last_word         = last_word_q;

@@ -10,11 +10,11 @@ module row_normalizer (
   input  wire [15:0] score,
   input  wire [3:0]  score_tag,
   output wire        buffer_write,
+  output wire        buffer_last,
   output wire        buffer_bank,
   output wire [6:0]  buffer_address,
   output wire [31:0] buffer_data,
   output wire        row_done,
-  output wire        row_bank,
   output wire [15:0] row_max,
   output wire [23:0] row_sum,
   output wire [8:0]  row_length
@@ -58,7 +58,6 @@ module row_normalizer (
   reg  [23:0] sum_q;
   reg  [15:0] pair_low;
   reg         done_q;
-  reg         done_bank;
   reg  [8:0]  done_length;
 
   always @(posedge clk) begin
@@ -187,6 +186,7 @@ module row_normalizer (
   end
 
   assign buffer_write   = term_valid & (term_odd | term_last);
+  assign buffer_last    = term_last;
   assign buffer_bank    = term_bank;
   assign buffer_address = term_position[7:1];
   assign buffer_data    = term_odd ? {term_score, pair_low} : {16'd0, term_score};
@@ -205,7 +205,6 @@ module row_normalizer (
 
   always @(posedge loop_clk) begin
     if (term_last) begin
-      done_bank   <= term_bank;
       done_length <= {1'b0, term_position} + 9'd1;
     end
   end
@@ -213,7 +212,6 @@ module row_normalizer (
   // The sum and maximum are read straight from the recurrence registers,
   // which hold the finished row for exactly the cycle of row_done.
   assign row_done   = done_q;
-  assign row_bank   = done_bank;
   assign row_max    = {maximum, 8'd0};
   assign row_sum    = sum_q;
   assign row_length = done_length;

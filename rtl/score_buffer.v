@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// score_buffer.v  Two score banks, read capture and occupancy
+// score_buffer.v  Four score buffers, read capture and occupancy
 // ----------------------------------------------------------------------------
 
 module score_buffer (
@@ -7,18 +7,19 @@ module score_buffer (
   input  wire        rst,
   input  wire        test_en,
   input  wire        write,
+  input  wire        write_last,
   input  wire        write_bank,
   input  wire [6:0]  write_address,
   input  wire [31:0] write_data,
   input  wire        read,
-  input  wire        read_bank,
+  input  wire [1:0]  read_buffer,
   input  wire [6:0]  read_address,
   output wire [31:0] read_data,
   input  wire        row_open,
-  input  wire        row_open_bank,
-  input  wire        bank_release,
-  input  wire        release_bank,
-  output wire [1:0]  bank_busy
+  input  wire [1:0]  row_open_buffer,
+  input  wire        buffer_release,
+  input  wire [1:0]  release_buffer,
+  output wire [3:0]  buffer_busy
 );
 
   reg         reset_q;
@@ -30,10 +31,11 @@ module score_buffer (
   wire [7:0]  bank_address [0:1];
   wire [31:0] bank_data [0:1];
 
+  reg  [1:0]  write_half;
   reg         read_pending;
   reg         read_bank_q;
   reg  [31:0] capture;
-  reg  [1:0]  busy_q;
+  reg  [3:0]  busy_q;
 
   always @(posedge clk) begin
     reset_q <= rst;
@@ -57,13 +59,22 @@ module score_buffer (
   // Banks
   // ==========================================================================
 
-  // A row uses at most 128 words, so the upper half of each macro stays
-  // unused and the top address bit is tied low.
-  assign write_select = {write & write_bank, write & ~write_bank};
-  assign read_select  = {read & read_bank, read & ~read_bank};
+  // Buffer b of four is half b[1] of bank b[0], and row r uses buffer
+  // r mod 4. The writes of a bank change half after each row's last word,
+  // so they follow the same order without a row number.
+  always @(posedge clk) begin
+    if (reset_q) begin
+      write_half <= 2'b00;
+    end else if (write & write_last) begin
+      write_half[write_bank] <= ~write_half[write_bank];
+    end
+  end
 
-  assign bank_address[0] = {1'b0, write_select[0] ? write_address : read_address};
-  assign bank_address[1] = {1'b0, write_select[1] ? write_address : read_address};
+  assign write_select = {write & write_bank, write & ~write_bank};
+  assign read_select  = {read & read_buffer[0], read & ~read_buffer[0]};
+
+  assign bank_address[0] = write_select[0] ? {write_half[0], write_address} : {read_buffer[1], read_address};
+  assign bank_address[1] = write_select[1] ? {write_half[1], write_address} : {read_buffer[1], read_address};
 
   sram_256x32 u_bank_0 (
     .clk        (clk),
@@ -97,7 +108,7 @@ module score_buffer (
 
   always @(posedge clk) begin
     if (read) begin
-      read_bank_q <= read_bank;
+      read_bank_q <= read_buffer[0];
     end
   end
 
@@ -108,22 +119,22 @@ module score_buffer (
   assign read_data = capture;
 
   // ==========================================================================
-  // Bank occupancy
+  // Buffer occupancy
   // ==========================================================================
 
   always @(posedge clk) begin
     if (reset_q) begin
-      busy_q <= 2'b00;
+      busy_q <= 4'b0000;
     end else begin
       if (row_open) begin
-        busy_q[row_open_bank] <= 1'b1;
+        busy_q[row_open_buffer] <= 1'b1;
       end
-      if (bank_release) begin
-        busy_q[release_bank] <= 1'b0;
+      if (buffer_release) begin
+        busy_q[release_buffer] <= 1'b0;
       end
     end
   end
 
-  assign bank_busy = busy_q;
+  assign buffer_busy = busy_q;
 
 endmodule
