@@ -29,8 +29,12 @@ sections 5, 7 and 8 once the run's flow was fixed, which added the cases
 PR-5 to PR-9. The branch buffer of step 7 and the slew swap of step 9
 added for run r27 were reviewed in the same way from the requirements,
 sections 1, 5, 7 and 8 and the two scripts, while run r27 was routing,
-which added the cases PR-10 to PR-18. The findings and their fixes
-are listed below, each with the run or check that covers it.
+which added the cases PR-10 to PR-18. The mend of the score buffer, the
+walker's estimates and the broadcast stage's reset for run r28 (sections
+3.1, 3.3 to 3.5, 3.7, 5.2 and 5.3) was reviewed in the same way from the
+requirements and sections 1 to 3 and 5, which added the cases FR-1 to FR-6.
+The findings and their fixes are listed below, each with the run or check
+that covers it.
 
 2 Findings
 ==========
@@ -54,7 +58,8 @@ or run that covers it.
        clocked.
      - serious
      - Only the 512 data flops are gated. The valid flop is clocked every
-       cycle and cleared by the core reset.
+       cycle and has no reset, so it follows ``bcast_in_valid`` in a core
+       reset as well (specification 3.7).
      - every bench run (broadcast check each cycle at 50% valid, through
        ``test=reset_core``); four-state reset check with
        ``bcast_in_valid`` low
@@ -451,3 +456,55 @@ or run that covers it.
        commit 781db7a and the ECO stage of commit 52f12da. The runs table
        and its record say so.
      - runs table, run r27
+   * - FR-1
+     - After back-pressure the FIFO drains for several cycles with
+       ``prob_ready`` high. If a row-end beat were taken then, the frozen
+       estimate of pass ``r - 2`` would hold the row's first index for
+       those cycles and its first probability would come 33 or more
+       cycles after the handshake.
+     - moderate
+     - The walker takes no beat that may hold a row end in a cycle after a
+       stall cycle, so it takes one only once the FIFO is empty and the
+       pass runs. Specification 3.4 now states this.
+     - ``test=backpressure`` (stalls of 200 to 1,000 cycles, worst 30
+       cycles on the rows checked after them)
+   * - FR-2
+     - The thresholds of 14 and 13 cycles equal the write offsets, so read
+       plainly a pass read and the first score write of row ``r`` meet in
+       one cycle with no back-pressure.
+     - moderate
+     - The estimate exceeds the real time by at least one cycle, which
+       section 3.3 now states with the cycle of the last read and of the
+       first write. No collision occurs in any bench run.
+     - ``test=half_rule`` and ``test=lengths``
+   * - FR-3
+     - The cost table named the release of buffer ``r mod 4`` as the cost
+       of short rows, which gives 3.75 cycles a row for rows of one index,
+       not the 5.0 measured.
+     - moderate
+     - The cost comes from the query registers: the query of row ``r`` is
+       written only when row ``r - 2`` has left the multipliers. The table
+       now says so and gives the measured cycles for rows of 1 to 7. Rows
+       of 8 cost nothing, and rows of 16, 8, 8 and 8 repeated give 1,000
+       scores per 1,000 cycles.
+     - ``test=half_rule`` (``FIGURE row_cycles``)
+   * - FR-4
+     - Nothing stated held a row-end beat taken within three cycles of the
+       previous one, before the estimates include the earlier row.
+     - moderate
+     - A row-end beat waits until the row end before it has been
+       accounted, as the walker already did. Section 3.4 now states it.
+     - ``test=lengths`` (rows of 256 followed by 1, 2 and 127)
+   * - FR-5
+     - "The output FIFO holds a beat" could count the output register, and
+       then every output beat would freeze the estimates.
+     - minor
+     - The stall counts only a beat that waits in the FIFO behind the
+       output register. Section 3.3 now says so.
+     - ``test=half_rule`` (1,000 scores per 1,000 cycles)
+   * - FR-6
+     - Section 5.2 ORed the reset into every clock-gate enable, which would
+       load the broadcast data in a core reset without a valid beat.
+     - minor
+     - Section 5.2 now excepts the broadcast data gate.
+     - ``test=reset_core`` (broadcast beats through a core reset)

@@ -297,17 +297,18 @@ issue order. An index is issued only when:
 - for the first index of row ``r``, the normalize pass has read the last word
   of row ``r - 4`` from score buffer ``r mod 4``,
 - for the first index of row ``r``, the walker's estimate of the end of pass
-  ``r - 2`` (section 3.4) is at most 14 cycles away, or 13 for a row of one
-  index, so that this pass has read its last word before row ``r`` writes the
-  same macro,
+  ``r - 2`` (section 3.4) is at most 14 cycles, or 13 for a row of one index.
+  The estimate exceeds the real time by at least one cycle, so that pass has
+  read its last word by the 13th cycle (the 12th), and row ``r`` writes its
+  first word in the same macro 14 cycles (13 cycles) after its first index,
 - for every index, the scoring pipeline behind the walker is free, which it
   always is, because nothing behind the walker stalls.
 
 The scoring pipeline from the walker to the score buffer never stalls. Output
 back-pressure stops only the normalize pass and the output FIFO, and reaches
-the walker only through the buffer occupancy and a stall signal, which is high
-in every cycle in which the pass has a word to read and does not read it or
-the output FIFO holds a beat.
+the walker only through the buffer occupancy and a stall signal. The stall
+signal is high in every cycle in which the pass has a word to read and does
+not read it, or a beat waits in the output FIFO behind the output register.
 
 3.4 Pattern acceptance and the latency bound
 --------------------------------------------
@@ -320,7 +321,9 @@ because the P·V unit sees nothing earlier.
 
 The walker accepts a pattern beat only when at most two indices will be left in
 hand, so the row-end index issues at most 10 cycles after its handshake. A
-beat that holds a row end also waits until its row's query is complete. The
+beat that holds a row end also waits until its row's query is complete, and
+until the row end before it has been accounted, three cycles after that
+handshake. The
 pass drains two scores a cycle, twice the scoring rate, so it keeps ahead of
 the scoring whenever a row is at least half as long as the row before it. A
 shorter row would wait for the previous row's pass, so the walker holds off a
@@ -338,7 +341,9 @@ estimates stay upper bounds after back-pressure. The stall signal comes from
 the east region through a register, so in the cycle after a stall cycle an
 estimate may be one cycle short. In that cycle the walker takes no beat that
 may hold a row end and issues no first index of a row, and the accounting
-adds the cycle. The hold is decided from the waiting beat's row-end flag
+adds the cycle. A row-end beat is therefore taken only once the FIFO behind
+the output register is empty and the pass runs, and with ``prob_ready`` high
+from then on no beat waits in the FIFO again. The hold is decided from the waiting beat's row-end flag
 and count while ``pat_valid`` is high, so it costs a bubble only when a beat
 must be accepted in the cycle after another handshake and a hold is possible.
 
@@ -354,11 +359,14 @@ long as the row before, beats full except the
 last of each row
 Rows of fewer than 8 indices, back to back        5.0 cycles a row for 1
                                                   index, 5.5 for 2, 5.9 for
-                                                  3, 6.4 for 4 and 7.4 for 6,
-                                                  because the first index of
-                                                  row ``r`` waits until pass
-                                                  ``r - 4`` has released its
-                                                  buffer
+                                                  3, 6.4 for 4, 6.9 for 5,
+                                                  7.4 for 6 and 8.0 for 7,
+                                                  because the query of row
+                                                  ``r`` is written only when
+                                                  row ``r - 2`` has left the
+                                                  multipliers, about 9
+                                                  cycles after its last
+                                                  index issues
 Row shorter than half the previous row            its end beat waits for the
                                                   previous pass
 Row-end beat after back-pressure                  waits until the earlier
@@ -494,8 +502,8 @@ by two flops on its own clock, so a domain enters and leaves reset on a clock
 edge. Every unit registers the synchronized reset once before use. Control
 registers take a synchronous reset, because the kit's scan flops have no
 asynchronous reset, and the reset is ORed into every clock-gate enable so
-that it reaches gated flops. Datapath registers and the broadcast stage
-(section 3.7) have no reset. ``test_mode``
+that it reaches gated flops, except the broadcast data gate. Datapath
+registers and the broadcast stage (section 3.7) have no reset. ``test_mode``
 bypasses both synchronizers.
 
 Ready and valid outputs are registers cleared by the same registered reset as
