@@ -260,16 +260,20 @@ Run                    Content
                        cycles after its row-end handshake and a row of 224
                        behind it, and stalls of 200 to 1,000 cycles in rows
                        of 1 to 256, the latency bound checked on every row
-                       whose ``prob_ready`` stays high from its handshake
+                       whose ``prob_ready`` stays high from its handshake;
+                       then rows of 128, 1, 1, 1 and 256 five times, with
+                       ``prob_ready`` low for 300 cycles from 4 to 8 beats
+                       before the end of each row of 128
 ``test=half_rule``     rows of 256 and 128 alternating, and random rows of 32
                        to 256 that keep the half rule, with both streams
                        offering a beat in every cycle, each at least 995
-                       scores per 1,000 cycles; cycles a row for rows of one
-                       length from 1 to 28
+                       scores per 1,000 cycles; cycles a row for rows of 1
+                       to 9, 12, 16 and 28 indices
 ``test=lengths``       rows of 1 to 256 with short rows after long ones, the
                        latency bound checked on every row
 ``test=value_edges``   subnormals, zeros, largest values, signs, rounding ties,
-                       saturation both ways, several heads and scales
+                       saturation both ways, several heads and scales, and
+                       row sums whose inverse ends in 6 or 10 zero bits
 ``test=errors``        indices at or above the length, NaN elements, a beat of
                        count 0, a row of more than 256 indices
 ``test=reset_core``    a core reset in mid-row and in mid-key-load, traffic

@@ -259,18 +259,22 @@ def sticky_round_ups(scores):
     return factor, count
 
 
-# Shortest prefix of at least eight indices whose reciprocal Y1 ends in
-# exactly six zero bits, with two probabilities that round up on sticky bits
-def six_zero_prefix(query, keys, scale, indices):
+# Shortest prefix of at least eight indices whose reciprocal Y1 has the
+# given low bits, with two probabilities that round up on sticky bits
+def reciprocal_prefix(query, keys, scale, indices, mask, low_bits):
     scores = []
     for index in indices:
         scores.append(model.scale_score(model.dot_product(query, keys[index]), scale)[0])
         if len(scores) < 8:
             continue
         factor, round_ups = sticky_round_ups(scores)
-        if factor & 0x7F == 0x40 and round_ups >= 2:
+        if factor & mask == low_bits and round_ups >= 2:
             return indices[:len(scores)]
     return None
+
+
+# Low bits of Y1: exactly six zero bits, and ten or more
+RECIPROCAL_ENDINGS = ((0x7F, 0x40), (0x3FF, 0x000))
 
 
 # ----------------------------------------------------------------------------
@@ -349,7 +353,7 @@ def half_random():
     return case
 
 
-ROW_CYCLE_LENGTHS = (1, 2, 3, 4, 6, 8, 12, 16, 28)
+ROW_CYCLE_LENGTHS = (1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 16, 28)
 
 
 def row_cycles():
@@ -371,6 +375,12 @@ def stall_latency():
 
 def reset_row():
     return plain_case("reset_row", 114, 256, [3])
+
+
+# Five groups of a row of 128, three rows of one index and a row of 256. The
+# row of 256 writes the buffer of the row of 128.
+def buffer_release():
+    return plain_case("buffer_release", 115, 256, [128, 1, 1, 1, 256] * 5)
 
 
 def value_edges():
@@ -473,11 +483,14 @@ def value_edges():
     case.add_row(cancel_query, [0, 0, 1, 1], "random")
     case.add_row(negative_query, [1, 1, 0, 0], "random")
 
-    prefix = None
-    while prefix is None:
-        query = gaussian(generator, 1.0)
-        prefix = six_zero_prefix(query, keys, 0x3F80, random_indices(generator, 64, 48))
-    case.add_row(query, prefix, "random")
+    # With ten or more zero bits in Y1 the trailing zeros of the inverse
+    # alone come within a few bits of the sticky positions.
+    for mask, low_bits in RECIPROCAL_ENDINGS:
+        prefix = None
+        while prefix is None:
+            query = gaussian(generator, 1.0)
+            prefix = reciprocal_prefix(query, keys, 0x3F80, random_indices(generator, 64, 48), mask, low_bits)
+        case.add_row(query, prefix, "random")
     return case
 
 
@@ -582,7 +595,8 @@ def check_value_edges(case, unit):
     assert {0x00, 0x80, 0x01, 0x87, 0x7E, 0xFE} <= codes
     assert unit.status == model.FLAG_SATURATED
     reciprocals = [sticky_round_ups(row.scores) for row in unit.rows]
-    assert any(factor & 0x7F == 0x40 and count >= 2 for factor, count in reciprocals)
+    for mask, low_bits in RECIPROCAL_ENDINGS:
+        assert any(factor & mask == low_bits and count >= 2 for factor, count in reciprocals)
     return "events: " + " ".join(sorted(events))
 
 
@@ -629,6 +643,7 @@ CASES = [
     (row_cycles,     check_clean),
     (stall_latency,  check_clean),
     (reset_row,      check_clean),
+    (buffer_release, check_clean),
 ]
 
 
