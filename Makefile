@@ -453,3 +453,15 @@ signoff: final
 
 own-checks:
 	scripts/own_checks.sh $(FINAL_DB)
+
+# ============================================================================
+# Proof
+# ============================================================================
+
+# Bound of the pattern walker's issue wait, with the stall free and held low
+# (specification 9.1). Runs outside continuous integration.
+.PHONY: proof
+
+proof:
+	mkdir -p $(BUILD)/proof
+	sby -f --prefix $(BUILD)/proof/walker scripts/walker_proof.sby

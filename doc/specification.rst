@@ -1090,10 +1090,10 @@ tests use. Coverage runs in every continuous-integration build.
 ---------------------
 
 The mutant check of the sign-off leaves two control mutants that no testbench
-run catches. Each was simulated in Icarus Verilog beside the unmutated RTL,
-with the same stimulus and every output compared in every cycle. For
-mutant 108 the walker was also checked with a PDR proof on
-``rtl/pattern_walker.v`` alone. The two are listed below.
+run catches. Mutant 91 was simulated in Icarus Verilog beside the unmutated
+RTL, with the same stimulus and every output compared in every cycle. For
+mutant 107 the walker was checked with PDR proofs on ``rtl/pattern_walker.v``
+alone (``make proof``). The two are listed below.
 
 ======  ====================================  ================================
 Mutant  Change                                First port difference
@@ -1101,10 +1101,10 @@ Mutant  Change                                First port difference
 91      reset term of the read capture gate   ``prob_stats[15:8]`` with
         enable of ``u_key_store_1``           ``prob_valid`` low, after the
         (``rtl/key_store.v``) stuck at 0      core reset of sequence A
-108     ``issue_over`` of                     none with a lawful pattern
-        ``u_pattern_walker``                  stream, ``pat_ready`` early in
-        (``rtl/pattern_walker.v``) stuck at   sequence B, whose fetcher breaks
-        0                                     the stream rule
+107     ``issue_over`` of                     ``pat_ready`` up to two cycles
+        ``u_pattern_walker``                  early, in the first cycle after a
+        (``rtl/pattern_walker.v``) stuck at   pass stall that covered both
+        0                                     accounting cycles of a row end
 ======  ====================================  ================================
 
 Mutant 91 keeps lane 1's key capture register from loading in the cycles of
@@ -1139,35 +1139,23 @@ kit's macro model drives X after an idle cycle, so with that model the
 unmutated value is undefined. ``prob_valid`` stays low in both designs, and
 the testbench reads a beat only while ``prob_valid`` is high.
 
-Mutant 108 removes the over-limit term from the walker's issue check
+Mutant 107 removes the over-limit term from the walker's issue check
 (section 3.4), which leaves only the 4-bit room compare, and that compare
-wraps above 15. With a lawful pattern stream (``doc/interface.rst``,
-section 2) and ``scan_en`` and ``test_mode`` low, ``issue_wait`` never
-exceeds ``ISSUE_LIMIT`` (11) once a core reset has acted, so the term never
-decides a hold. The proof left ``bank_busy``, ``query_complete``, ``active_length``
-and the core reset free, so it holds in the block. A fetcher that changes a
-waiting beat can get past the limit, because the hold is decided from the
-beat it sees waiting. Every row end loads its bank's pass wait with at least
-its issue time plus 12 and ``issue_wait`` with its issue time less 2. While
-the pass wait is below its limit of 511 cycles, ``issue_wait`` can therefore
-exceed 11 only with ``pass_late`` true or with the pass wait at exactly 26.
-In the violating runs the term decided a hold alone only after the estimate
-had reached 511. Sequence B is the shortest found.
+wraps above 15. The proofs show that ``issue_wait`` never exceeds 13 once a
+core reset has acted, and never exceeds ``ISSUE_LIMIT`` (11) while the stall
+signal stays low, with a lawful pattern stream (``doc/interface.rst``,
+section 2) and the buffer flags, the stall, the query count, the length and
+the core reset left free. A row end whose two accounting cycles both follow
+a stall cycle subtracts nothing for them, so ``issue_wait`` reaches 12 or 13
+only then. In the first cycle after the stall, with ``stall_q`` low and
+``issue_wait`` still at 12 or 13, the room compare wraps, and the mutant can
+take a waiting row-end beat up to two cycles before the unmutated walker
+does. The row's last index can then issue up to two cycles later than the
+walker's issue limit allows, against two cycles of margin in the latency
+table. No testbench run reaches the case. With the stall free, the proof
+fails for a bound of 12 (``issue_wait`` reaches 13) and for a bound of 10.
 
-1. The operand stream carries one key token and 962 query rows.
-2. The pattern stream carries 961 row ends of one beat each, with one index
-   each except the last, which holds seven (five or more are needed). Each
-   is offered with its row-end flag clear, and the flag is set in the cycle
-   in which ``pat_ready`` is high, which breaks the stream rule.
-3. One lawful row-end beat of one index follows at once and waits for
-   ``pat_ready``.
-
-The estimate reaches 511 during the violating rows. About 490 cycles after
-the last of them, with ``issue_wait`` at 12, the mutant raises ``pat_ready``
-and takes the lawful beat three cycles before the unmutated design does. The
-shorter runs of this pattern that were simulated showed no difference.
-
-The testbench does not run either sequence yet.
+The testbench does not run sequence A.
 
 10 RTL Freeze
 =============
