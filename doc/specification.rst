@@ -967,7 +967,12 @@ Step    Action
         to a BUFx12f beside the driver. Then the upsizing and two rounds of the balancing
         of step 4 and the port register pass of step 5 run again on
         global-route parasitics, each change routed before timing is
-        updated, and the block is routed again. Port registers outside the
+        updated, and the block is routed again. Between the balancing and
+        the port register pass, the broadcast bank's branch loses delay
+        cells, one at a time, while the worst hold
+        slack of its inputs is more than 28 ps below that of its outputs,
+        because its offset is set from the median register arrival and its
+        ports time from the mean. Port registers outside the
         broadcast bank more than 45 ps from the mean on those routes then
         move once more. Slew and capacitance are
         then repaired to a 30% margin with BUFx6f and smaller, then setup to a margin of 25 ps and

@@ -124,6 +124,38 @@ foreach round {1 2} {
 }
 balance_summary balanced
 
+# The bank's branch is aimed from the median register arrival, while its
+# inputs and outputs time from the mean arrival at the ports. In run r28 the
+# median came 112 ps after that mean, and the bank's inputs missed hold by
+# 26 ps with 114 ps to spare on its outputs, which hold repair would have
+# met with about 1,100 buffers toggling with the bus. Delay cells therefore
+# come off the branch while the inputs are the narrower side by more than
+# one cell.
+proc grt_bank_hold {} {
+  set inputs 1e9
+  foreach pin [get_pins -of_objects [get_cells u_broadcast_stage/data_q*] -filter "name == D"] {
+    set inputs [expr {min($inputs, [get_property $pin slack_min])}]
+  }
+  set outputs 1e9
+  foreach port [get_ports bcast_out_data*] {
+    set outputs [expr {min($outputs, [get_property $port slack_min])}]
+  }
+  return [list $inputs $outputs]
+}
+
+set bank_gate [[ord::get_db_block] findInst [lindex [dict keys $::balance_branches] 0]]
+while {1} {
+  lassign [grt_bank_hold] bank_inputs bank_outputs
+  set bank_delays [balance_private_delays [[$bank_gate findITerm CLK] getNet]]
+  puts [format "grt_clock: bank hold %.1f ps at the inputs, %.1f ps at the outputs, %d delay cells" \
+          $bank_inputs $bank_outputs [llength $bank_delays]]
+  if {$bank_inputs >= $bank_outputs - 28.0 || ![llength $bank_delays]} {
+    break
+  }
+  balance_remove_buffer [lindex $bank_delays 0]
+  balance_update
+}
+
 eco_move_ports [eco_late_ports 30.0 40.0] 30.0 30.0
 balance_update
 balance_summary ports
