@@ -968,8 +968,9 @@ Step    Action
         of step 4 and the port register pass of step 5 run again on
         global-route parasitics, each change routed before timing is
         updated, and the block is routed again. Between the balancing and
-        the port register pass, the broadcast bank's branch loses delay
-        cells, one at a time, while the worst hold
+        the port register pass, and again on the last full route, the
+        broadcast bank's branch loses delay cells, one at a time, while the
+        worst hold
         slack of its inputs is more than 28 ps below that of its outputs,
         because its offset is set from the median register arrival and its
         ports time from the mean. Port registers outside the
@@ -1165,8 +1166,10 @@ The testbench does not run sequence A.
 10 RTL Freeze
 =============
 
-The RTL is frozen at commit 55ddfe6. The last change before the freeze moved
-the score buffer's capture gate onto ``clk`` and removed its unit gate,
-because the gate's enable could not meet timing on the clock tree (run r08).
-A later change to ``rtl/`` needs a reason from a report, a review finding or
-a failing test, named in its commit and in the run record that follows it.
+The RTL is frozen at commit 9493a47. That change mended four defects, each
+shown by a failing testbench test (run record ``runs/r28_mend.rst``): the
+broadcast stage lost its beats in a core reset, rows under the half rule
+cost up to 14 cycles, the latency bound failed after back-pressure, and the
+first row after a core reset missed it. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its
+commit and in the run record that follows it.

@@ -143,18 +143,22 @@ proc grt_bank_hold {} {
   return [list $inputs $outputs]
 }
 
-set bank_gate [[ord::get_db_block] findInst [lindex [dict keys $::balance_branches] 0]]
-while {1} {
-  lassign [grt_bank_hold] bank_inputs bank_outputs
-  set bank_delays [balance_private_delays [[$bank_gate findITerm CLK] getNet]]
-  puts [format "grt_clock: bank hold %.1f ps at the inputs, %.1f ps at the outputs, %d delay cells" \
-          $bank_inputs $bank_outputs [llength $bank_delays]]
-  if {$bank_inputs >= $bank_outputs - 28.0 || ![llength $bank_delays]} {
-    break
+proc grt_tune_bank {} {
+  set gate [[ord::get_db_block] findInst [lindex [dict keys $::balance_branches] 0]]
+  while {1} {
+    lassign [grt_bank_hold] inputs outputs
+    set delays [balance_private_delays [[$gate findITerm CLK] getNet]]
+    puts [format "grt_clock: bank hold %.1f ps at the inputs, %.1f ps at the outputs, %d delay cells" \
+            $inputs $outputs [llength $delays]]
+    if {$inputs >= $outputs - 28.0 || ![llength $delays]} {
+      break
+    }
+    balance_remove_buffer [lindex $delays 0]
+    balance_update
   }
-  balance_remove_buffer [lindex $bank_delays 0]
-  balance_update
 }
+
+grt_tune_bank
 
 eco_move_ports [eco_late_ports 30.0 40.0] 30.0 30.0
 balance_update
@@ -183,4 +187,11 @@ balance_groups
 balance_summary final
 puts "grt_clock: [llength $moved] nets changed by the last port move"
 eco_late_ports 58.8
+
+# The full route moved the bank's hold by about 60 ps in run r28's first
+# route, so the bank is tuned again on it.
+global_route -start_incremental
+grt_tune_bank
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb
