@@ -293,3 +293,25 @@ the specification's uncertainty. Area is the core.
      - 0
      - 41,025
      - ``r27_port_buffers.rst``
+   * - r28
+     - 9493a47 (first route of 9493a47)
+     - global route, stopped in hold repair (about 1,100 buffers going to
+       the broadcast inputs)
+     - +25.2 (after repair)
+     - 0
+     - -12.8 (FF, broadcast inputs)
+     - 0 on every layer
+     - not run
+     - 41,025
+     - ``r28_mend.rst``
+   * - r28
+     - 44c728a (tree step of 9493a47)
+     - sign-off (``SIGNOFF FAIL``, one early port register and five clock
+       pins over 60 ps at TT, both pending)
+     - +9.2
+     - 0
+     - +3.2
+     - 0 on every layer
+     - 0
+     - 41,025
+     - ``r28_mend.rst``
