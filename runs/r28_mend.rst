@@ -199,8 +199,9 @@ Not done or unchecked
 
 - Sign-off fails on the two clock items above. They stand in the pending
   list with their figures and wait for an ECO on the routed database.
-- ``--release``, the hand-off views and ``make handoff-figures`` were not
-  run on run r28, so the integration notes still give run r27's views and
-  figures.
+- The hand-off views were rebuilt from run r28 (``make handoff``, 10
+  minutes) and ``check_views`` passes. ``--release`` and ``make
+  handoff-figures`` were not run on run r28, so the integration notes
+  still give run r27's clock and interface figures.
 - Review cases PR-10, PR-12 and PR-14 stay open. In this run the branch
   pass of the route stage took two nets.

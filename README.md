@@ -76,8 +76,10 @@ Open:
   pins at up to 87.8 ps at TT against 60 ps on one leaf of lane 1, which
   the ECO stage's threshold-voltage swap did not bring down. Both need an
   ECO on the routed database, which was not made.
-- `--release`, the hand-off views and `make handoff-figures` were not run
-  on run r28. The views in the integration notes are those of run r27.
+- The hand-off views were rebuilt from run r28 with `make handoff` and
+  pass `make check-views`. `make handoff-figures` and `--release` were not
+  run on it, so the integration notes still give run r27's clock and
+  interface figures.
 - Review cases PR-10, PR-12 and PR-14 (doc/design_review.rst) are open:
   the branch pass of the global-route clock step is to skip the bank, use
   a smaller buffer above the gates, and take a prefix of its own.
