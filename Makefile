@@ -55,7 +55,7 @@ ROUTE_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/cts.sha flow/grt_repair.tcl flow/gr
                   flow/fastroute.tcl flow/drt_fix.tcl
 ECO_INPUTS      = $(COMMON_INPUTS) $(STAMPS)/route.sha flow/eco_vias.tcl flow/eco_vt.tcl \
                   flow/eco_repair.tcl flow/eco_extract.tcl flow/eco_ports.tcl \
-                  flow/clock_balance.tcl flow/eco_clock.tcl
+                  flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_tree.tcl flow/fastroute.tcl
 FINAL_INPUTS    = $(COMMON_INPUTS) $(STAMPS)/eco.sha flow/final_report.tcl
 
 # A stage is redone when the digest of its inputs' content differs from the
@@ -170,10 +170,13 @@ route: cts
 # corner and setup and hold at the slow one, each on parasitics extracted in
 # the session before. It is empty by default: on run r11 the router stopped
 # three times with DRT-1231 there, and on run r20 one incremental route
-# worked through the whole die. Then the clock cells that feed only port
-# registers late against the mean take a faster threshold voltage
-# (flow/eco_clock.tcl), and last, cells on the paths that still miss change
-# threshold voltage in place (flow/eco_vt.tcl). Neither needs a route.
+# worked through the whole die. Then early port registers get delay buffers
+# at their clock pins and slow register clock edges a leaf buffer of their
+# own (flow/eco_tree.tcl). That step routes only the nets that it changed,
+# and only when it adds a cell. Then the clock cells that feed only port registers late against the
+# mean take a faster threshold voltage (flow/eco_clock.tcl), and last,
+# cells on the paths that still miss change threshold voltage in place
+# (flow/eco_vt.tcl). Neither needs a route.
 ECO_CORNERS ?=
 
 eco: route
@@ -192,6 +195,11 @@ eco: route
 	      run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$corner || exit 1; \
 	    input=$$results/5_4_eco_$$corner.odb; \
 	  done; \
+	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_tree_in.spef \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_tree || exit 1; \
+	  $(ROUTE_ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_tree_in.spef ECO_OUT=$$results/5_4_eco_tree.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_4_eco_tree || exit 1; \
+	  input=$$results/5_4_eco_tree.odb; \
 	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_vt || exit 1; \
 	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef ECO_OUT=$$results/5_4_eco_clock.odb \

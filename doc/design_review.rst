@@ -26,13 +26,17 @@ steps 1 and 3 of section 7.4 (input buffers removed beside their
 registers, halfway buffers by side, the SRAM buffers on the free
 registers' tree) were reviewed in the same way from the requirements and
 sections 5, 7 and 8 once the run's flow was fixed, which added the cases
-PR-5 to PR-9. The branch buffer of step 7 and the slew swap of step 9
+PR-5 to PR-9. The branch buffer of step 7 and the slew swap of step 10
 added for run r27 were reviewed in the same way from the requirements,
 sections 1, 5, 7 and 8 and the two scripts, while run r27 was routing,
 which added the cases PR-10 to PR-18. The mend of the score buffer, the
 walker's estimates and the broadcast stage's reset for run r28 (sections
 3.1, 3.3 to 3.5, 3.7, 5.2 and 5.3) was reviewed in the same way from the
 requirements and sections 1 to 3 and 5, which added the cases FR-1 to FR-6.
+Step 9 of section 7.4, which repairs two clock faults of run r28 on the
+routed database, was reviewed in the same way from the requirements,
+section 7.4, the ECO scripts and the logs of its first trial, which added
+the cases PR-19 to PR-24.
 The findings and their fixes are listed below, each with the run or check
 that covers it.
 
@@ -394,7 +398,7 @@ or run that covers it.
        full route at the end of step 7, which can slow a clock pin again
        with nothing but sign-off to see it.
      - minor
-     - Step 9 now swaps the leaf of a register clock pin above 62 ps at
+     - Step 10 now swaps the leaf of a register clock pin above 62 ps at
        SS on the extracted routes to a faster threshold voltage, once
        (76.6 to 73.7 ps on run r26's pin). Running the branch pass again
        after the last port move is left for the next route.
@@ -446,7 +450,7 @@ or run that covers it.
      - minor
      - The guard of PR-16 covers the paths through the swapped driver.
        The setup and hold passes before it keep the worst-slack rule of
-       step 9.
+       step 10.
      - ``flow/eco_vt.tcl``, run r27
    * - PR-18
      - A commit said that run r27 routes with these changes while the runs
@@ -456,6 +460,56 @@ or run that covers it.
        commit 781db7a and the ECO stage of commit 52f12da. The runs table
        and its record say so.
      - runs table, run r27
+   * - PR-19
+     - The step adds cells, so every ``make eco`` now routes again, and the
+       router reads the whole routed database and works through the whole
+       die (250 new violations at 30% of its first pass in the trial). A
+       DRT-1231 would stop ``make final``.
+     - serious
+     - The route runs only when the step adds a cell, only the changed
+       nets keep their global-route guides, and the router makes two
+       passes. A trial with every net's guides and a repeat on DRT-1231
+       stopped in its third pass on the scan pin of an untouched cell.
+     - ``eco_tree`` log, run r29
+   * - PR-20
+     - Violations left by that route reached ``5_route.odb`` unchecked,
+       since the via pass before it reads only the route stage's report.
+     - moderate
+     - The step fails the stage on any violation in its own report that
+       names a changed net or a new cell. The router's other reports on
+       the wires it reads back are left to the sign-off's DRC.
+     - ``eco_tree`` report, run r29
+   * - PR-21
+     - The second leaf of lane 0's align registers hangs on the RVT delay
+       cell above the leaf, whose load grows from about 2.5 to 8 fF, so
+       all 19 registers of the leaf arrive about 11 ps later at SS.
+     - moderate
+     - An RVT cell above a split leaf takes LVT, which gives back about
+       that delay.
+     - sign-off ``slack`` and ``clocks``, run r29
+   * - PR-22
+     - The hold guard charges 35 ps a buffer with the worst hold slack,
+       which is the fast corner's, where a buffer costs about 21 ps, so a
+       chain can be cut shorter than hold requires.
+     - minor
+     - None. The guard errs toward hold. ``u_score_scale/reset_q`` keeps
+       all three buffers (186.6 ps of hold at FF against 125 ps charged).
+     - sign-off ``clocks``, run r29
+   * - PR-23
+     - A port register that is early and also sees a slow edge would leave
+       its new chain for the second leaf and be early again.
+     - minor
+     - Registers that get a chain are left out of the slow-edge pass.
+     - ``flow/eco_tree.tcl``
+   * - PR-24
+     - Step 9 said that only the changed nets are routed again and gave one
+       buffer for each 35 ps where the script rounds, and the Makefile
+       comment still gave the reasons against a route in the ECO stage.
+       No step reports early port registers after the ECO.
+     - minor
+     - Step 9 and the comment now say what the script does. Early port
+       registers are reported by the sign-off only.
+     - specification 7.4
    * - FR-1
      - After back-pressure the FIFO drains for several cycles with
        ``prob_ready`` high. If a row-end beat were taken then, the frozen

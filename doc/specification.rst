@@ -883,7 +883,8 @@ The tree is built in the steps listed below, by ``flow/pre_cts.tcl``,
 ``flow/clock_balance.tcl``, ``flow/post_cts.tcl``, ``flow/hold_repair.tcl``,
 ``flow/slow_repair.tcl``, ``flow/shift_hold.tcl``, ``flow/grt_repair.tcl``,
 ``flow/grt_hold.tcl``, ``flow/grt_shift_hold.tcl``, ``flow/eco_repair.tcl``,
-``flow/eco_ports.tcl``, ``flow/eco_clock.tcl`` and ``flow/eco_vt.tcl``,
+``flow/eco_ports.tcl``, ``flow/eco_tree.tcl``, ``flow/eco_clock.tcl`` and
+``flow/eco_vt.tcl``,
 around the flow's tree builder, and by ``flow/grt_clock.tcl`` after global
 routing.
 
@@ -990,7 +991,20 @@ Step    Action
         whose registers are clocked near the mean, together with the hold
         buffers in front of their data pin. Hold is then repaired at the fast corner, and setup
         and hold in a session of the slow corner alone.
-9       Last, on the extracted routed database with both corners loaded,
+9       Then, on the extracted routed database with both corners loaded,
+        each port register outside the broadcast bank more than 45 ps
+        before the mean arrival at the slow corner gets a chain of RVT
+        BUFx4 at its clock pin, the offset divided by 35 ps and rounded,
+        less any buffer that its worst hold slack does not cover at 35 ps
+        a buffer with 20 ps to spare. The other registers of a leaf whose
+        clock pins see 55 ps or more at the slow corner move to a second
+        buffer of the leaf's master, fed from the leaf's input net and
+        placed at their mean place, and an RVT cell above the leaf takes
+        LVT to make up for the added load. The new cells are legalized with
+        every other cell locked, and the changed nets lose their wires and
+        alone keep their global-route guides. The router makes two passes,
+        and a violation on a changed net or a new cell fails the stage.
+10      Last, on the extracted routed database with both corners loaded,
         the clock buffers and gates on the path to any port register more
         than 45 ps after the mean arrival at the slow corner take the next
         faster threshold voltage, each only when every register behind it
