@@ -172,12 +172,16 @@ route: cts
 # three times with DRT-1231 there, and on run r20 one incremental route
 # worked through the whole die. Then early port registers get delay buffers
 # at their clock pins and slow register clock edges a leaf buffer of their
-# own (flow/eco_tree.tcl). That step routes only the nets that it changed,
-# and only when it adds a cell. Then the clock cells that feed only port registers late against the
+# own (flow/eco_tree.tcl), with ECO_TREE=1. That step routes only the nets
+# that it changed, and it is off by default: on run r28's database the
+# router stopped in its third pass with DRT-1231 on two scan pins of cells
+# the step had not touched, and after two passes three shorts were left on
+# the new nets (runs/r29_clock_eco.rst). Then the clock cells that feed only port registers late against the
 # mean take a faster threshold voltage (flow/eco_clock.tcl), and last,
 # cells on the paths that still miss change threshold voltage in place
 # (flow/eco_vt.tcl). Neither needs a route.
 ECO_CORNERS ?=
+ECO_TREE    ?= 0
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,\
@@ -195,11 +199,13 @@ eco: route
 	      run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$$corner || exit 1; \
 	    input=$$results/5_4_eco_$$corner.odb; \
 	  done; \
-	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_tree_in.spef \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_tree || exit 1; \
-	  $(ROUTE_ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_tree_in.spef ECO_OUT=$$results/5_4_eco_tree.odb \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_4_eco_tree || exit 1; \
-	  input=$$results/5_4_eco_tree.odb; \
+	  if [ "$(ECO_TREE)" = 1 ]; then \
+	    $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_tree_in.spef \
+	      run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_tree || exit 1; \
+	    $(ROUTE_ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_tree_in.spef ECO_OUT=$$results/5_4_eco_tree.odb \
+	      run RUN_SCRIPT=$(CURDIR)/flow/eco_tree.tcl RUN_LOG_NAME_STEM=5_4_eco_tree || exit 1; \
+	    input=$$results/5_4_eco_tree.odb; \
+	  fi; \
 	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_vt || exit 1; \
 	  $(ORFS) ECO_IN=$$input ECO_SPEF=$$results/5_4_eco_vt_in.spef ECO_OUT=$$results/5_4_eco_clock.odb \
@@ -208,7 +214,7 @@ eco: route
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt || exit 1; \
 	  cp $$results/5_4_eco_vt.odb $(RESULTS)/5_4_eco.odb && \
 	  cp $$results/5_4_eco_vt.odb $(RESULTS)/5_route.odb,\
-	  ECO_CORNERS=$(ECO_CORNERS))
+	  ECO_CORNERS=$(ECO_CORNERS)$(if $(filter 1,$(ECO_TREE)), ECO_TREE=1))
 
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.odb,\

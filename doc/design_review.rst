@@ -466,11 +466,13 @@ or run that covers it.
        die (250 new violations at 30% of its first pass in the trial). A
        DRT-1231 would stop ``make final``.
      - serious
-     - The route runs only when the step adds a cell, only the changed
-       nets keep their global-route guides, and the router makes two
-       passes. A trial with every net's guides and a repeat on DRT-1231
-       stopped in its third pass on the scan pin of an untouched cell.
-     - ``eco_tree`` log, run r29
+     - The step runs only with ``ECO_TREE=1``, so the default flow does
+       not route in the ECO stage. Only the changed nets keep their
+       global-route guides. Every trial on run r28's database still
+       stopped in the router's third pass on DRT-1231 at the scan pins of
+       two untouched cells, with every net's guides and with the changed
+       nets' alone. Open.
+     - ``eco_tree`` log, run r29 (failed)
    * - PR-20
      - Violations left by that route reached ``5_route.odb`` unchecked,
        since the via pass before it reads only the route stage's report.
@@ -478,15 +480,15 @@ or run that covers it.
      - The step fails the stage on any violation in its own report that
        names a changed net or a new cell. The router's other reports on
        the wires it reads back are left to the sign-off's DRC.
-     - ``eco_tree`` report, run r29
+     - ``eco_tree`` report, run r29 (three shorts on lane 0's new nets)
    * - PR-21
      - The second leaf of lane 0's align registers hangs on the RVT delay
        cell above the leaf, whose load grows from about 2.5 to 8 fF, so
        all 19 registers of the leaf arrive about 11 ps later at SS.
      - moderate
      - An RVT cell above a split leaf takes LVT, which gives back about
-       that delay.
-     - sign-off ``slack`` and ``clocks``, run r29
+       that delay. Not yet timed, since no trial of the step finished.
+     - none yet
    * - PR-22
      - The hold guard charges 35 ps a buffer with the worst hold slack,
        which is the fast corner's, where a buffer costs about 21 ps, so a
@@ -494,7 +496,7 @@ or run that covers it.
      - minor
      - None. The guard errs toward hold. ``u_score_scale/reset_q`` keeps
        all three buffers (186.6 ps of hold at FF against 125 ps charged).
-     - sign-off ``clocks``, run r29
+     - ``eco_tree`` report, run r29
    * - PR-23
      - A port register that is early and also sees a slow edge would leave
        its new chain for the second leaf and be early again.

@@ -991,7 +991,8 @@ Step    Action
         whose registers are clocked near the mean, together with the hold
         buffers in front of their data pin. Hold is then repaired at the fast corner, and setup
         and hold in a session of the slow corner alone.
-9       Then, on the extracted routed database with both corners loaded,
+9       With ``ECO_TREE=1`` only, on the extracted routed database with
+        both corners loaded,
         each port register outside the broadcast bank more than 45 ps
         before the mean arrival at the slow corner gets a chain of RVT
         BUFx4 at its clock pin, the offset divided by 35 ps and rounded,
@@ -1002,8 +1003,12 @@ Step    Action
         placed at their mean place, and an RVT cell above the leaf takes
         LVT to make up for the added load. The new cells are legalized with
         every other cell locked, and the changed nets lose their wires and
-        alone keep their global-route guides. The router makes two passes,
-        and a violation on a changed net or a new cell fails the stage.
+        alone keep their global-route guides. The router makes three
+        passes, and a violation on a changed net or a new cell fails the
+        stage. The step is off by default, because on run r28's database
+        the router stopped in its third pass on two scan pins without an
+        access point (DRT-1231), and after two passes three shorts were
+        left on lane 0's new nets.
 10      Last, on the extracted routed database with both corners loaded,
         the clock buffers and gates on the path to any port register more
         than 45 ps after the mean arrival at the slow corner take the next

@@ -220,11 +220,12 @@ global_route -end_incremental
 # Only the changed nets keep their guides. The router reports about 600
 # violations on the wires that it reads back from run r28's database (metal
 # spacing on M1 and M2 beside clock nets), where the sign-off's DRC found
-# none. Its first pass alone left three shorts between lane 0's new align
-# leaf nets and untouched wires, so it makes two passes, the second on the
-# tiles with violations, and stops before the third, where it lost an
-# access point before. A violation on a changed net or a new cell fails
-# the stage.
+# none. Two passes left three shorts between lane 0's new align leaf nets
+# and untouched wires, and the third stopped with DRT-1231 on the scan pins
+# of u_normalize_pass/u_reciprocal/residual_base[2] and
+# u_row_normalizer/term_exp[10], untouched cells, as the route with every
+# net's guides had. A violation on a changed net or a new cell fails the
+# stage.
 set guided 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

@@ -315,3 +315,15 @@ the specification's uncertainty. Area is the core.
      - 0
      - 41,025
      - ``r28_mend.rst``
+   * - r29
+     - 15d5b83 (ECO of run r28's routed database)
+     - ECO route, stopped: DRT-1231 in the router's third pass on two
+       untouched scan pins, three shorts on new clock nets after two
+       passes
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 3 shorts on changed nets
+     - 41,025
+     - ``r29_clock_eco.rst``

@@ -156,10 +156,11 @@ beside it) failed on two items of ``clocks``, now in the pending list:
 
 The early port register is the scale stage's registered reset, which the
 route stage already saw 110 ps before the mean on global routes; its port
-pass moves only late registers. The slow clock pins sit on one leaf of
-lane 1's query slot, which the ECO stage had swapped to SLVT (94.1 ps at
-SS). Neither was mended, since an ECO on the routed database did not fit
-the working session.
+pass moves only late registers. The worst clock pin sits on a leaf of
+lane 1's key capture, which the ECO stage had swapped to SLVT (94.1 ps at
+SS), and the other four on a leaf of lane 0's align registers (63.0 to
+66.7 ps at TT). Neither was mended here. The ECO that followed is run
+r29 (``r29_clock_eco.rst``).
 
 ================================================  ===========  ===========
 Item                                              Run r27      Run r28

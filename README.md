@@ -73,9 +73,14 @@ Open:
   list with their figures: one port register (`u_score_scale/reset_q`)
   94.1 ps before the mean at SS against 58.8 ps, because the port pass
   of the route stage moves only late registers, and five register clock
-  pins at up to 87.8 ps at TT against 60 ps on one leaf of lane 1, which
-  the ECO stage's threshold-voltage swap did not bring down. Both need an
-  ECO on the routed database, which was not made.
+  pins at up to 87.8 ps at TT against 60 ps on two leaves of lanes 0 and
+  1, which the ECO stage's threshold-voltage swap did not bring down. The
+  ECO step that mends both (`flow/eco_tree.tcl`, `ECO_TREE=1`) did not
+  finish on run r28's database: in five trials (run r29, record
+  [runs/r29_clock_eco.rst](runs/r29_clock_eco.rst)) the router stopped
+  on DRT-1231 at two untouched scan pins in its third pass, or left three
+  shorts on lane 0's new clock nets after two. The step is off by
+  default, so `make final` rebuilds run r28.
 - The hand-off views were rebuilt from run r28 with `make handoff` and
   pass `make check-views`. `make handoff-figures` and `--release` were not
   run on it, so the integration notes still give run r27's clock and
@@ -119,7 +124,7 @@ from `signoff run signoff/attention_score.toml` counts as signed off.
 |---|---|
 | `make ci` | the test command: model self-check, `signoff run signoff/attention_score.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and global placement |
-| `make final` | clock tree, hold repair, routing, the ECO stage (grid via stacks in router violation removed, faster clock cells above late port registers, threshold-voltage swaps; repair sessions with a new route only with `ECO_CORNERS="fast slow"`), the final database and GDS |
+| `make final` | clock tree, hold repair, routing, the ECO stage (grid via stacks in router violation removed, faster clock cells above late port registers, threshold-voltage swaps; repair sessions with a new route only with `ECO_CORNERS="fast slow"`, clock pin repairs with a new route of the changed nets only with `ECO_TREE=1`), the final database and GDS |
 | `make signoff` | `make final`, then `signoff run signoff/attention_score.toml` in both modes and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC in `build/handoff`, each read back by `make check-views` |
 | `make handoff-figures` | clock insertion delay and interface margins of the final database at each corner |
