@@ -122,7 +122,11 @@ Not done or unchecked
 =====================
 
 - The step is off by default (``ECO_TREE=1`` runs it), so ``make final``
-  builds run r28's database as before. Sign-off, the own checks and the
+  builds run r28's database as before. At commit a0af399 ``make final
+  NUM_CORES=8`` on a copy of run r28's build redid the ECO stage (13
+  minutes) and the final stage (9 minutes), and the ECO stage ended at
+  the figures of run r28 (setup 12.7 ps at slow, hold 3.2 ps at fast,
+  15 clock cells swapped). Sign-off, the own checks and the
   hand-off views were not run again, and the two clock items stay in the
   pending list with run r28's figures.
 - Two ways are left untried: clearing the wires of the two cells that
