@@ -257,10 +257,11 @@ load (two beats a token) plus the drain of the previous head's last row.
 
 A query row is two beats (elements 0 to 31, then 32 to 63). Rows are numbered
 from 0 after a core reset. Row ``r`` uses query register ``r mod 2`` of both
-lanes and score buffer ``r mod 4`` (section 3.5). A query beat of row ``r`` is written only
-when query register ``r mod 2`` holds no row in flight, so the next query is
-loaded while the current row is scored and a row change costs no cycle. The
-``k``-th query row received pairs with the ``k``-th row of the pattern stream.
+lanes and score buffer ``r mod 4`` (section 3.5). A query beat of row ``r``
+is written only when query register ``r mod 2`` holds no row in flight, so
+the next query is loaded while the current row is scored and a row change
+costs no cycle for rows of 8 indices or more (section 3.4). The ``k``-th
+query row received pairs with the ``k``-th row of the pattern stream.
 
 3.2 Pattern beats
 -----------------
@@ -347,8 +348,8 @@ from then on no beat waits in the FIFO again. The hold is decided from the waiti
 and count while ``pat_valid`` is high, so it costs a bubble only when a beat
 must be accepted in the cycle after another handshake and a hold is possible.
 
-The cost of the rules is listed below. The cycles a row for short rows are
-those of the bench run ``half_rule``, with both streams offering a beat in
+The cost of the rules is listed below. The cycles a row for short rows hold
+for a long run of rows of one length, with both streams offering a beat in
 every cycle.
 
 ================================================  ===========================
@@ -357,12 +358,11 @@ Case                                              Cost
 Rows of 8 indices or more, each at least half as  none
 long as the row before, beats full except the
 last of each row
-Rows of fewer than 8 indices, back to back        5.0 cycles a row for 1
-                                                  index, 5.5 for 2, 5.9 for
-                                                  3, 6.4 for 4, 6.9 for 5,
-                                                  7.4 for 6 and 8.0 for 7,
-                                                  because the query of row
-                                                  ``r`` is written only when
+Rows of fewer than 8 indices, back to back        4.5 + n/2 cycles a row for
+                                                  n indices (5.0 for 1 to
+                                                  8.0 for 7), because the
+                                                  query of row ``r`` is
+                                                  written only when
                                                   row ``r - 2`` has left the
                                                   multipliers, about 9
                                                   cycles after its last
