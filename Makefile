@@ -171,13 +171,16 @@ route: cts
 # the session before. It is empty by default: on run r11 the router stopped
 # three times with DRT-1231 there, and on run r20 one incremental route
 # worked through the whole die. Then early port registers get delay buffers
-# at their clock pins and slow register clock edges a leaf buffer of their
-# own (flow/eco_tree.tcl), with ECO_TREE=1. That step routes only the nets
-# that it changed, and it is off by default: on run r28's database the
-# router stopped in its third pass with DRT-1231 on two scan pins of cells
-# the step had not touched, and after two passes three shorts were left on
-# the new nets (runs/r29_clock_eco.rst). Then the clock cells that feed only port registers late against the
-# mean take a faster threshold voltage (flow/eco_clock.tcl), and last,
+# at their clock pins, and registers with a slow clock edge join a nearby
+# leaf or get a second leaf buffer (flow/eco_tree.tcl). That step routes
+# only the nets that it changed, in two router passes, with its new cells
+# on sites where their pins keep a free M2 track: on run r28's database a
+# third pass stopped with DRT-1231 on two scan pins of untouched cells, and
+# a buffer placed under other nets' M2 wires kept two shorts at its pins
+# (runs/r29_clock_eco.rst, runs/r30_clock_tree.rst). It runs with
+# ECO_TREE=1 until a run of it is signed off. Then the clock cells that
+# feed only port registers late against the mean take a faster threshold
+# voltage (flow/eco_clock.tcl), and last,
 # cells on the paths that still miss change threshold voltage in place
 # (flow/eco_vt.tcl). Neither needs a route.
 ECO_CORNERS ?=

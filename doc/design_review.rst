@@ -36,7 +36,10 @@ requirements and sections 1 to 3 and 5, which added the cases FR-1 to FR-6.
 Step 9 of section 7.4, which repairs two clock faults of run r28 on the
 routed database, was reviewed in the same way from the requirements,
 section 7.4, the ECO scripts and the logs of its first trial, which added
-the cases PR-19 to PR-24.
+the cases PR-19 to PR-24. The leaf moves and the placement of new cells
+added to step 9 for run r30 were reviewed in the same way from the
+script, its change and the logs of run r30's first trial, which added the
+cases PR-25 to PR-30.
 The findings and their fixes are listed below, each with the run or check
 that covers it.
 
@@ -486,9 +489,12 @@ or run that covers it.
        cell above the leaf, whose load grows from about 2.5 to 8 fF, so
        all 19 registers of the leaf arrive about 11 ps later at SS.
      - moderate
-     - An RVT cell above a split leaf takes LVT, which gives back about
-       that delay. Not yet timed, since no trial of the step finished.
-     - none yet
+     - The second buffer now takes three registers, not 14. An LVT swap
+       of the cell above was tried in run r30 and dropped: the swapped
+       cell's input net lost its wires in the ECO route, and routed again
+       it kept two M4 spacing violations with untouched nets. The load is
+       left to the timing of the sign-off.
+     - ``eco_tree`` report, run r30
    * - PR-22
      - The hold guard charges 35 ps a buffer with the worst hold slack,
        which is the fast corner's, where a buffer costs about 21 ps, so a
@@ -512,6 +518,59 @@ or run that covers it.
      - Step 9 and the comment now say what the script does. Early port
        registers are reported by the sign-off only.
      - specification 7.4
+   * - PR-25
+     - Nets whose route guides on M1 to M3 cross a new cell were routed
+       again whole. The guides are 0.57 um cells, so 70 nets were taken,
+       of which 11 had an M2 wire over a cell. The router's first pass
+       rose from 675 to 1,056 violations, and 12 stayed on those nets
+       after two passes, away from the new cells.
+     - serious
+     - Dropped. A new cell goes to the free sites within 4 um of its aim
+       where every signal pin keeps a free M2 track, and no other net is
+       routed again. None of the four new cells of run r30 had a net over
+       a pin.
+     - ``eco_tree`` report, run r30
+   * - PR-26
+     - A register moved onto another leaf (``u_dot_lane_1/slot0_high[218]``)
+       left a short between that leaf's new route and an untouched clock
+       net after two passes.
+     - serious
+     - The bound is 66 ps at SS, which the TT limit allows, because run
+       r28's pins read 4.6 to 6.2 ps lower at TT after the ECO's swaps.
+       That register (65.2 ps at SS, 59.0 ps at TT) no longer moves. A new
+       branch may still cross a fixed wire, and the stage then fails on
+       the short.
+     - ``eco_tree`` report, run r30
+   * - PR-27
+     - Only one of lane 0's slow align registers has a leaf of its gate
+       within 12 um, so the second leaf buffer of run r29 is still placed.
+     - moderate
+     - The second buffer is placed by the rule of PR-25. With the bound of
+       PR-26 it takes three registers.
+     - ``eco_tree`` report, run r30
+   * - PR-28
+     - An empty leaf buffer was removed before the second buffers took
+       their registers, and only one level up, so a leaf emptied by the
+       split, or a buffer above an emptied leaf, would stay driving
+       nothing.
+     - minor
+     - Empty buffers are removed after the split, up the chain, and the
+       first net that stays is routed again.
+     - ``flow/eco_tree.tcl``
+   * - PR-29
+     - The shift guard added 5 ps to the shift. A moved register's faster
+       edge also shortens its clock-to-output, by up to 9 ps at FF.
+     - minor
+     - The guard adds 10 ps.
+     - ``flow/eco_tree.tcl``
+   * - PR-30
+     - A slow register without a clock arrival would stop the script, and
+       a slow port register could move out of the port window.
+     - minor
+     - A register without an arrival goes to a second buffer. No slow
+       register of run r28 is a port register, and the sign-off's port
+       skew check covers the case, so no guard was added.
+     - sign-off ``clocks``, run r30
    * - FR-1
      - After back-pressure the FIFO drains for several cycles with
        ``prob_ready`` high. If a row-end beat were taken then, the frozen

@@ -991,24 +991,26 @@ Step    Action
         whose registers are clocked near the mean, together with the hold
         buffers in front of their data pin. Hold is then repaired at the fast corner, and setup
         and hold in a session of the slow corner alone.
-9       With ``ECO_TREE=1`` only, on the extracted routed database with
-        both corners loaded,
-        each port register outside the broadcast bank more than 45 ps
-        before the mean arrival at the slow corner gets a chain of RVT
-        BUFx4 at its clock pin, the offset divided by 35 ps and rounded,
-        less any buffer that its worst hold slack does not cover at 35 ps
-        a buffer with 20 ps to spare. The other registers of a leaf whose
-        clock pins see 55 ps or more at the slow corner move to a second
-        buffer of the leaf's master, fed from the leaf's input net and
-        placed at their mean place, and an RVT cell above the leaf takes
-        LVT to make up for the added load. The new cells are legalized with
-        every other cell locked, and the changed nets lose their wires and
-        alone keep their global-route guides. The router makes three
-        passes, and a violation on a changed net or a new cell fails the
-        stage. The step is off by default, because on run r28's database
-        the router stopped in its third pass on two scan pins without an
-        access point (DRT-1231), and after two passes three shorts were
-        left on lane 0's new nets.
+9       On the extracted routed database with both corners loaded, each
+        port register outside the broadcast bank more than 45 ps before
+        the mean arrival at the slow corner gets a chain of RVT BUFx4 at
+        its clock pin, the offset divided by 35 ps and rounded, less any
+        buffer that its worst hold slack does not cover at 35 ps a buffer
+        with 20 ps to spare. A register whose clock pin sees 66 ps or more
+        at the slow corner, which is about 60 ps at TT after step 10,
+        joins the nearest leaf of its own clock gate whose buffer lies
+        within 12 um and whose registers are clocked from 75 ps before to
+        25 ps after it, at most three on a leaf, where its launch and
+        capture slacks cover the shift with 10 ps to spare. The other
+        slow registers of a leaf move to a second buffer of the leaf's
+        master, fed from the leaf's input net. A leaf buffer left
+        without a load is removed. Each new cell is placed on the free
+        sites within 4 um of its aim where every signal pin keeps a free
+        M2 track, with every other cell locked. The changed nets lose
+        their wires and alone keep their global-route guides, the router
+        makes two passes, and a short, a violation on a changed net or a
+        new cell, or an unrouted net fails the stage. The step runs with
+        ``ECO_TREE=1`` only.
 10      Last, on the extracted routed database with both corners loaded,
         the clock buffers and gates on the path to any port register more
         than 45 ps after the mean arrival at the slow corner take the next

@@ -327,3 +327,14 @@ the specification's uncertainty. Area is the core.
      - 3 shorts on changed nets
      - 41,025
      - ``r29_clock_eco.rst``
+   * - r30
+     - this record's commit (ECO of run r28's routed database)
+     - ECO route: trials 2 to 4 failed the step's own checks (shorts,
+       an unrouted net, spacing on a changed net); trial 5 running
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 605 read-back spacings, none on changed nets (trial 3)
+     - 41,025
+     - ``r30_clock_tree.rst``

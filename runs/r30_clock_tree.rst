@@ -1,0 +1,104 @@
+.. ----------------------------------------------------------------------------
+.. r30_clock_tree.rst  Run r30: clock pin repairs, leaf moves and free tracks
+.. ----------------------------------------------------------------------------
+
+=============================================================
+Run r30: Clock Pin Repairs with Leaf Moves and Free M2 Tracks
+=============================================================
+
+Run r30 is the second ECO of run r28's routed database for its two
+sign-off misses of ``clocks`` (``u_score_scale/reset_q`` 94.1 ps before
+the mean at SS, five register clock pins up to 87.8 ps at TT). It ran in
+a copy of run r28's build at 12 threads with ``make final ECO_TREE=1``,
+with ``flow/eco_tree.tcl`` changed between trials as below. The chain of
+three RVT BUFx4 at ``reset_q``'s clock pin is the one of run r29.
+
+Cause and fix
+=============
+
+Run r29's second leaf buffer for lane 0's align registers stood under M2
+wires of ``u_dot_lane_0/product_exponents[227]`` and ``[229]``. The router
+holds every net without guides fixed, so those wires could not move and
+two shorts stayed at the buffer's pins. A check written for this run
+finds, for each signal pin of a cell, whether an M2 track over it is free
+of other nets' wires. At run r29's place it names both nets:
+
+::
+
+   at 63770 51570 R0: u_key_store_0/_0164_ u_dot_lane_0/product_exponents[227] u_dot_lane_0/product_exponents[229] ...
+
+The step now places each new cell on the free sites within 4 um of its
+aim where every pin keeps such a track. A slow register first joins a
+nearby leaf of its own clock gate (within 12 um, clocked from 75 ps
+before to 25 ps after it, with its own slacks covering the shift), which
+adds no cell. The bound is 66 ps at SS, because run r28's pins read 4.6
+to 6.2 ps lower at TT after the ECO's threshold-voltage swaps.
+
+::
+
+   eco_tree: u_score_scale/reset_q$_DFF_P_ -102.1 ps from the mean, hold 186.6 ps at D, 3 delay buffers
+   eco_tree: u_dot_lane_1/slot1_high\[237\]$_DFF_P_ 94.1 ps at SS joins clknet_leaf_3_u_dot_lane_1\/half_slot_clk\[3\], 5.2 um from its buffer, edge -70.2 ps
+   eco_tree: u_dot_lane_0/align_lower_votes\[44\]$_DFF_P_ 71.3 ps at SS joins clknet_2_2__leaf_u_dot_lane_0\/align_clk, 7.5 um from its buffer, edge -12.7 ps
+   eco_tree: clknet_2_1__leaf_u_dot_lane_0\/align_clk: 3 registers up to 70.3 ps moved to clkleaf_eco_4 BUFx12f_ASAP7_75t_L at 64.6 59.9 um
+   eco_tree: clkleaf_eco_4 placed at 62.75 60.21 um
+
+Trials
+======
+
+Each trial started from run r28's routed database. The router made two
+passes over the whole die, about 20 minutes each, with a peak of 36 GB.
+The table lists each trial and its result.
+
+=====  ================================================  ======================================================
+Trial  Change                                            Result
+=====  ================================================  ======================================================
+1      leaf moves, bound 58 ps, guard of 15 ps           one register moved, 12 left for lane 0's second
+                                                         buffer at run r29's place; stopped before the route
+2      guard of 5 ps, nets whose guides cross a new      1,056 and 617 violations, 12 on changed nets
+       cell routed again (69 nets)                       (6 shorts), stage failed
+3      bound 66 ps, new cells on free M2 tracks, no      621 and 605 violations, none a short or on a changed
+       other net routed again                            net; ``clknet_0_u_dot_lane_0/align_clk`` left
+                                                         unrouted, stage failed
+4      as 3, that net routed again too                   626 and 607 violations, two M4 spacings of that net
+                                                         with untouched nets, stage failed
+5      as 3, the LVT swap of the cell above lane 0's     running when this record was written
+       align leaf dropped
+=====  ================================================  ======================================================
+
+In trial 2 the guides, 0.57 um cells, took 70 nets, of which 11 had an M2
+wire over a new cell, and the shorts stayed on those nets away from the
+new cells (review case PR-25). The 605 violations left in trial 3 are all
+metal spacings on wires read back from run r28's database, as in run
+r29, where the sign-off's router check of run r28 found none.
+
+The unrouted net of trial 3 feeds the RVT delay cell above lane 0's align
+leaf, which the step swapped to LVT to make up for the second buffer's
+load. A copy of the step with one router pass and ``design_is_routed
+-verbose`` named it:
+
+::
+
+   [WARNING ODB-0232] Net clknet_0_u_dot_lane_0\/align_clk is not routed.
+
+Routed again in trial 4, that net kept two M4 spacing violations beside
+its driver:
+
+::
+
+   violation type: Metal Spacing
+           srcs: net:clknet_0_u_dot_lane_0\/align_clk net:net21378
+           bbox = (93.9220, 59.1120) - (94.0250, 59.1360) on Layer M4
+
+The swap was therefore dropped. The second buffer takes three registers,
+not the 14 of run r29, so its load on the delay cell is smaller.
+
+Not done or unchecked
+=====================
+
+- Trial 5 had not finished when this record was written, so no database
+  of run r30 was timed or signed off, and ``signoff/pending`` keeps run
+  r28's figures. The step stays off by default.
+- The cause of the read-back violations and of DRT-1231 in a third pass
+  was not traced.
+- The free-track check models a pin's access as one free M2 track over it
+  and was compared with the router only at run r29's place.

@@ -75,12 +75,15 @@ Open:
   of the route stage moves only late registers, and five register clock
   pins at up to 87.8 ps at TT against 60 ps on two leaves of lanes 0 and
   1, which the ECO stage's threshold-voltage swap did not bring down. The
-  ECO step that mends both (`flow/eco_tree.tcl`, `ECO_TREE=1`) did not
-  finish on run r28's database: in five trials (run r29, record
-  [runs/r29_clock_eco.rst](runs/r29_clock_eco.rst)) the router stopped
-  on DRT-1231 at two untouched scan pins in its third pass, or left three
-  shorts on lane 0's new clock nets after two. The step is off by
-  default, so `make final` rebuilds run r28.
+  ECO step that mends both (`flow/eco_tree.tcl`, `ECO_TREE=1`) has not
+  yet given a routed database: in run r29 the router stopped on DRT-1231
+  at two untouched scan pins in its third pass, or left three shorts at
+  a new buffer's pins after two, and in run r30 (record
+  [runs/r30_clock_tree.rst](runs/r30_clock_tree.rst)) new cells are
+  placed where their pins keep a free M2 track and slow registers first
+  join a nearby leaf, which left no short and no violation on a changed
+  net, but trials 3 and 4 failed on the input net of a swapped delay
+  cell. The step is off by default, so `make final` rebuilds run r28.
 - The hand-off views were rebuilt from run r28 with `make handoff` and
   pass `make check-views`. `make handoff-figures` and `--release` were not
   run on it, so the integration notes still give run r27's clock and
