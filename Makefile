@@ -177,14 +177,14 @@ route: cts
 # on sites where their pins keep a free M2 track: on run r28's database a
 # third pass stopped with DRT-1231 on two scan pins of untouched cells, and
 # a buffer placed under other nets' M2 wires kept two shorts at its pins
-# (runs/r29_clock_eco.rst, runs/r30_clock_tree.rst). It runs with
-# ECO_TREE=1 until a run of it is signed off. Then the clock cells that
+# (runs/r29_clock_eco.rst, runs/r30_clock_tree.rst). ECO_TREE=0 leaves
+# it out. Then the clock cells that
 # feed only port registers late against the mean take a faster threshold
 # voltage (flow/eco_clock.tcl), and last,
 # cells on the paths that still miss change threshold voltage in place
 # (flow/eco_vt.tcl). Neither needs a route.
 ECO_CORNERS ?=
-ECO_TREE    ?= 0
+ECO_TREE    ?= 1
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,\

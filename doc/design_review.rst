@@ -474,8 +474,10 @@ or run that covers it.
        global-route guides. Every trial on run r28's database still
        stopped in the router's third pass on DRT-1231 at the scan pins of
        two untouched cells, with every net's guides and with the changed
-       nets' alone. Open.
-     - ``eco_tree`` log, run r29 (failed)
+       nets' alone. The router now makes two passes, new cells keep a
+       free M2 track over each pin, and run r30 routed with no short and
+       no violation on a changed net. The step is on by default since.
+     - ``eco_tree`` log, runs r29 (failed) and r30 (``SIGNOFF PASS``)
    * - PR-20
      - Violations left by that route reached ``5_route.odb`` unchecked,
        since the via pass before it reads only the route stage's report.

@@ -1009,8 +1009,8 @@ Step    Action
         M2 track, with every other cell locked. The changed nets lose
         their wires and alone keep their global-route guides, the router
         makes two passes, and a short, a violation on a changed net or a
-        new cell, or an unrouted net fails the stage. The step runs with
-        ``ECO_TREE=1`` only.
+        new cell, or an unrouted net fails the stage. ``ECO_TREE=0``
+        leaves the step out.
 10      Last, on the extracted routed database with both corners loaded,
         the clock buffers and gates on the path to any port register more
         than 45 ps after the mean arrival at the slow corner take the next

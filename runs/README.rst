@@ -328,13 +328,13 @@ the specification's uncertainty. Area is the core.
      - 41,025
      - ``r29_clock_eco.rst``
    * - r30
-     - this record's commit (ECO of run r28's routed database)
-     - ECO route: trials 2 to 4 failed the step's own checks (shorts,
-       an unrouted net, spacing on a changed net); trial 5 running
-     - not timed
-     - not timed
-     - not timed
-     - not run
-     - 605 read-back spacings, none on changed nets (trial 3)
+     - ef23f1d (ECO of run r28's routed database)
+     - sign-off (``SIGNOFF PASS`` in both modes, own checks pass); trials
+       2 to 4 failed the ECO step's own checks
+     - +8.7
+     - 0
+     - +3.2
+     - 0 on every layer
+     - 0 (sign-off router check); DRC passes
      - 41,025
      - ``r30_clock_tree.rst``

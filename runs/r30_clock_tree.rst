@@ -61,8 +61,8 @@ Trial  Change                                            Result
                                                          unrouted, stage failed
 4      as 3, that net routed again too                   626 and 607 violations, two M4 spacings of that net
                                                          with untouched nets, stage failed
-5      as 3, the LVT swap of the cell above lane 0's     running when this record was written
-       align leaf dropped
+5      as 3, the LVT swap of the cell above lane 0's     630 and 614 violations, none a short or on a changed
+       align leaf dropped                                net; every net routed, stage passed
 =====  ================================================  ======================================================
 
 In trial 2 the guides, 0.57 um cells, took 70 nets, of which 11 had an M2
@@ -92,12 +92,61 @@ its driver:
 The swap was therefore dropped. The second buffer takes three registers,
 not the 14 of run r29, so its load on the delay cell is smaller.
 
+Result
+======
+
+Trial 5 is the flow of commit ef23f1d. Its ECO stage took 71 minutes
+(41 of them in the router) and the final stage 9. The threshold-voltage
+pass after the step ended as in run r28:
+
+::
+
+   eco_tree: 614 router violations reported, 0 shorts or on changed nets or new cells
+   eco_vt: after, parasitics read again: setup 12.3 ps at slow, hold 3.2 ps at fast, 29.7 ps at slow
+
+The sign-off run with ``--record`` (``-j 11``, 33 minutes, the own checks
+beside it) passed both clock items and failed only on the two pending
+rows, under which nothing failed any more. With the rows removed, a second
+run at ``-j 12`` gave:
+
+::
+
+   PASS  clocks       13 of 13 items passed, 2012 s
+   PASS  routing      6 of 6 items passed, 1260 s
+   SIGNOFF PASS attention_score: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 614 violations that the router reported on read-back wires are not
+seen by the sign-off's router check, DRC or LVS. The table compares run
+r30 with run r28.
+
+==========================================  ===========  ===========
+Item                                        Run r28      Run r30
+==========================================  ===========  ===========
+setup at SS                                 +9.2 ps      +8.7 ps
+hold at FF                                  +3.2 ps      +3.2 ps
+hold at TT                                  +16.9 ps     +16.9 ps
+hold at SS                                  +29.7 ps     +29.7 ps
+port registers over 58.8 ps from the mean   1 of 813     none
+worst register clock pin slew at TT         87.8 ps      59.0 ps
+static IR drop, VDD                         1.10%        1.10%
+standard cells                              81,361       81,365
+idle / full load                            14.2%        14.2%
+half load / full load                       58.3%        58.3%
+==========================================  ===========  ===========
+
+The own checks passed on run r30's final database (cells, four-state
+reset, scan flush of all 16 chains, both power ratios, floorplan), and
+``make handoff`` rebuilt the views from it with ``check_views: PASS``. The
+worst clock pin reads 59.0 ps at TT, 1 ps inside the limit, the figure of
+``u_dot_lane_1/slot0_high[218]`` in run r28, which the step leaves below
+its bound (65.2 ps at SS before the ECO). The pin was not named from this
+run's reports.
+
 Not done or unchecked
 =====================
 
-- Trial 5 had not finished when this record was written, so no database
-  of run r30 was timed or signed off, and ``signoff/pending`` keeps run
-  r28's figures. The step stays off by default.
+- ``make handoff-figures`` and ``--release`` were not run on run r30, so
+  the integration notes keep run r27's figures.
 - The cause of the read-back violations and of DRT-1231 in a third pass
   was not traced.
 - The free-track check models a pin's access as one free M2 track over it

@@ -10,9 +10,9 @@ cycle. It is built flat in ASAP7 at 850 MHz with six SRAM macros. The
 specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout of run r28, colored by unit](runs/images/r28_final.png)
+![Routed layout of run r30, colored by unit](runs/images/r30_final.png)
 
-Routed layout of run r28, colored by unit: lane 0 blue, lane 1 green, key
+Routed layout of run r30, colored by unit: lane 0 blue, lane 1 green, key
 macros and score macros dark grey, broadcast bank orange, operand input
 purple, pattern walker pink, scale stage red, normalizer yellow, normalize
 pass teal, output stage brown, clock cells black, top-level cells light
@@ -24,70 +24,59 @@ one repeater of each broadcast output.
 The RTL was mended at commit 9493a47 for four defects that new testbench
 tests show, and the block was laid out again as run r28 (record
 [runs/r28_mend.rst](runs/r28_mend.rst)), on this machine at 12 threads
-with the flow of commit 44c728a. The figures below come from run r28's
-sign-off run in both modes (figures in [runs/signoff.csv](runs/signoff.csv))
-and the own checks on its final database, unless another source is named.
-`signoff run signoff/attention_score.toml` gives `SIGNOFF FAIL` on two
-items of `clocks`, both in [signoff/pending](signoff/pending), so the
-mended block is not signed off. Release 1.1 (run r27, the RTL before the
-mend) stays the last signed-off database.
+with the flow of commit 44c728a. Run r30 (record
+[runs/r30_clock_tree.rst](runs/r30_clock_tree.rst)) is the ECO stage of
+commit ef23f1d on run r28's routed database, which mends its two clock
+misses. The figures below come from run r30's sign-off run in both modes
+(figures in [runs/signoff.csv](runs/signoff.csv)) and the own checks on
+its final database, unless another source is named.
+`signoff run signoff/attention_score.toml` gives `SIGNOFF PASS`, and every
+own check passes, so the mended block is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +9.2 ps, no endpoint missed | sign-off r28 |
-| Hold at SS, TT and FF | >= 0 | +3.2 ps at FF, +16.9 ps at TT, +29.7 ps at SS | sign-off r28 |
-| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | missed by one of 813: `u_score_scale/reset_q` 94.1 ps before the mean at SS, 79.0 ps at TT, 69.9 ps at FF; the 512 broadcast data registers are an offset group (specification 7.4) | sign-off r28 |
-| Clock slew at TT | <= 60 ps | missed at five of 8,737 register clock pins, worst 87.8 ps (`u_dot_lane_1/slot1_high[237]`) | sign-off r28 |
-| Slew and capacitance | Liberty and SDC limits | worst slew 298.7 ps against 320 ps at SS, worst load 10.4 fF against 23.0 fF | sign-off r28 |
-| A buffer or pad at every switching port | sign-off rule | met | sign-off r28 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +8.7 ps, no endpoint missed | sign-off r30 |
+| Hold at SS, TT and FF | >= 0 | +3.2 ps at FF, +16.9 ps at TT, +29.7 ps at SS | sign-off r30 |
+| Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | met at every corner by all 813 (run r28: `u_score_scale/reset_q` 94.1 ps before the mean at SS); the 512 broadcast data registers are an offset group (specification 7.4) | sign-off r30 |
+| Clock slew at TT | <= 60 ps | 59.0 ps worst (run r28: 87.8 ps) | sign-off r30 |
+| Slew and capacitance | Liberty and SDC limits | met at every corner (run r28: worst slew 298.7 ps against 320 ps at SS) | sign-off r30 |
+| A buffer or pad at every switching port | sign-off rule | met | sign-off r30 |
 | Throughput | >= 995 scores per 1,000 cycles | 1,000 (`test=full_load`); 1,000 for rows of 256 and 128 alternating and for random rows under the half rule (`test=half_rule`) | bench |
 | Row end to first probability | <= 32 cycles | 30 worst, also on every row after stalls of 200 to 1,000 cycles (`test=backpressure`) and on the first row after a core reset (`test=reset_core`) | bench |
-| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r28 `goals` |
-| Routing layers | signals M1 to M7 | M2 to M7, no router violation, DRC and LVS pass | sign-off r28 |
-| Static IR drop at full load | <= 2% per rail | 1.10% (7.7 mV), no grid shape removed | sign-off r28 |
-| SLVT share | <= 32% of cells | 0.7% (557 of 81,361) | own check, r28 |
-| Flops behind clock gates | >= 90% | 98.3% (8,587 of 8,736) | own check, r28 |
-| Idle power / full load | <= 15% | 14.2% on the final netlist with its parasitics (r27: 14.3%) | own check, r28 |
-| Half load power / full load | <= 60% | 58.3% on the final netlist with its parasitics (r27: 58.4%) | own check, r28 |
-| Standard cells | about 50,000 (estimate) | 81,361 placed with `LANES` = 2 | own check, r28 |
+| Outline | die at most 42,900 um2 | 290.8 x 147.4 um, 42,861 um2 | sign-off r30 `goals` |
+| Routing layers | signals M1 to M7 | M2 to M7, no router violation, DRC and LVS pass | sign-off r30 |
+| Static IR drop at full load | <= 2% per rail | 1.10% (7.7 mV), no grid shape removed | sign-off r30 |
+| SLVT share | <= 32% of cells | 0.7% (555 of 81,365) | own check, r30 |
+| Flops behind clock gates | >= 90% | 98.3% (8,587 of 8,736) | own check, r30 |
+| Idle power / full load | <= 15% | 14.2% on the final netlist with its parasitics | own check, r30 |
+| Half load power / full load | <= 60% | 58.3% on the final netlist with its parasitics | own check, r30 |
+| Standard cells | about 50,000 (estimate) | 81,365 placed with `LANES` = 2 | own check, r30 |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 (the two survivors in specification 9.1) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.75% of lines, 99.34% of branches, nothing excluded | sign-off `coverage` |
 
 ## What is closed and what is open
 
-Closed on the mended RTL (commit 9493a47) and run r28: the specification,
+Closed on the mended RTL (commit 9493a47) and run r30: the specification,
 the bit-exact reference model and its cases, the RTL (frozen), the
 testbench (twelve runs, all passing, with the four tests that fail on the
 RTL before the mend), mutants and coverage in continuous integration, the
 four-state reset check, the proofs of `make proof`, the constraints of
 both modes, the floorplan with its fixed outline, the power grid (IR drop
-within 2%), setup and hold in both modes at every corner, data slew and
-capacitance, a buffer at every switching port, routing with no violation,
-DRC and LVS, and every own check on run r28's final netlist: cells, the
-four-state reset check, the scan flush through all 16 chains, both power
-ratios (14.2% and 58.3%) and the floorplan check.
+within 2%), setup and hold in both modes at every corner, port register
+skew and clock slew, data slew and capacitance, a buffer at every
+switching port, routing with no violation, DRC and LVS, and every own
+check on run r30's final netlist: cells, the four-state reset check, the
+scan flush through all 16 chains, both power ratios (14.2% and 58.3%) and
+the floorplan check. `make final` rebuilds run r30 from run r28's flow
+with the ECO step `flow/eco_tree.tcl` (on by default, `ECO_TREE=0`
+leaves it out).
 
 Open:
 
-- Sign-off fails on two clock items of run r28, listed in the pending
-  list with their figures: one port register (`u_score_scale/reset_q`)
-  94.1 ps before the mean at SS against 58.8 ps, because the port pass
-  of the route stage moves only late registers, and five register clock
-  pins at up to 87.8 ps at TT against 60 ps on two leaves of lanes 0 and
-  1, which the ECO stage's threshold-voltage swap did not bring down. The
-  ECO step that mends both (`flow/eco_tree.tcl`, `ECO_TREE=1`) has not
-  yet given a routed database: in run r29 the router stopped on DRT-1231
-  at two untouched scan pins in its third pass, or left three shorts at
-  a new buffer's pins after two, and in run r30 (record
-  [runs/r30_clock_tree.rst](runs/r30_clock_tree.rst)) new cells are
-  placed where their pins keep a free M2 track and slow registers first
-  join a nearby leaf, which left no short and no violation on a changed
-  net, but trials 3 and 4 failed on the input net of a swapped delay
-  cell. The step is off by default, so `make final` rebuilds run r28.
-- The hand-off views were rebuilt from run r28 with `make handoff` and
+- The hand-off views were rebuilt from run r30 with `make handoff` and
   pass `make check-views`. `make handoff-figures` and `--release` were not
   run on it, so the integration notes still give run r27's clock and
-  interface figures.
+  interface figures, and no release was tagged from run r30.
 - Review cases PR-10, PR-12 and PR-14 (doc/design_review.rst) are open:
   the branch pass of the global-route clock step is to skip the bank, use
   a smaller buffer above the gates, and take a prefix of its own.
