@@ -16,7 +16,9 @@ signals on M2 to M7. M8 and M9 carry only its power grid, and the supply
 pins are on M9. The function is described in the specification, the ports
 and registers in the interface notes.
 
-Figures in this datasheet name the run and database they come from. Run r27
+Figures in this datasheet name the run and database they come from. Run r30
+is the mended RTL, signed off in both modes with both power ratios met,
+and gives the clock and interface figures of sections 5.1 and 9. Run r27
 is release 1.1, signed off in both modes with both power ratios met.
 Figures marked r21 come from release 1.0, whose pins,
 outline and interface timing budgets run r27 keeps; its clock tree and
@@ -204,16 +206,15 @@ arrivals.
 Corner  Mean (ps)     Range (ps)      SRAM clock pins   ``axi_clk``
                                       (ps)              registers (ps)
 ======  ============  ==============  ================  ==================
-SS      506.0         382.7 to 618.5  497.7 to 572.9    509.3 to 514.1
-FF      301.1         220.7 to 381.4  278.8 to 355.3    303.6 to 311.2
+SS      490.6         316.4 to 642.0  427.2 to 500.5    500.7 to 505.3
+FF      297.8         197.8 to 400.6  245.8 to 303.4    297.3 to 304.6
 ======  ============  ==============  ================  ==================
 
-These figures come from the final database of run r27 with its extracted
-wires (``make handoff-figures``, a session of each corner alone). The
-lowest arrivals are the broadcast bank's data registers, which are clocked
-early on purpose (section 4). One SRAM clock pin stands 67 ps after the
-mean at SS, and the read and write paths of that macro meet timing in
-sign-off. Run r26 gave means of 535.8 ps at SS and 314.1 ps at FF.
+These figures come from the final database of run r30 with its extracted
+wires (``make handoff-figures``, a session of each corner alone). The lowest
+arrivals are the broadcast bank's data registers, which are clocked early
+on purpose (section 4). Run r27 gave means of 506.0 ps at SS and 301.1 ps
+at FF.
 
 5.2 Register Clock and ``axi_phase``
 ------------------------------------
@@ -399,30 +400,28 @@ interface is listed below, in ps.
 ==================  ========  ========  ========  ========
 Interface           Setup SS  Hold SS   Setup FF  Hold FF
 ==================  ========  ========  ========  ========
-operand stream      232.5     54.0      430.4     21.1
-operand ready       485.3     147.2     596.5     54.6
-pattern stream      44.1      31.7      260.6     18.0
-pattern ready       356.2     149.4     472.7     54.9
-broadcast in        190.8     44.7      368.9     26.1
-broadcast out       148.6     139.0     277.0     63.1
-probabilities       449.0     85.4      564.1     41.5
-probability ready   136.9     50.7      397.1     16.6
-register in         758.3     130.9     990.6     57.4
-register out        1,040.0   109.6     1,139.2   47.4
-``axi_phase``       285.5     72.3      463.2     41.4
-scan in (func)      365.2     29.7      586.7     30.4
-scan out (func)     444.7     130.9     671.9     61.2
+operand stream      125.3     67.7      380.2     24.8
+operand ready       461.4     168.3     575.6     71.8
+pattern stream      14.1      47.0      257.2     25.7
+pattern ready       320.3     184.2     444.9     79.2
+broadcast in        15.2      111.6     288.9     46.3
+broadcast out       131.0     74.8      325.2     33.0
+probabilities       459.4     104.6     566.0     44.0
+probability ready   130.3     119.8     389.3     49.3
+register in         816.7     108.3     1,011.6   46.5
+register out        1,041.5   110.8     1,140.2   46.4
+``axi_phase``       277.2     111.0     456.4     40.7
+scan in (func)      326.0     54.3      546.7     29.0
+scan out (func)     367.8     141.5     620.7     60.2
 ==================  ========  ========  ========  ========
 
-The figures come from the final database of run r27 (``make
+The figures come from the final database of run r30 (``make
 handoff-figures``), with the functional constraints and the ``clk`` pin
 undriven. Every interface meets setup and hold at both corners. The
-narrowest are the pattern stream's setup at SS (44.1 ps) and the
-probability ready and pattern streams' hold at FF (16.6 and 18.0 ps). The
-broadcast inputs keep 44.7 ps of hold at SS and 26.1 ps at FF with only
-their input buffer in front of their registers, because the bank is
-clocked early (section 4). Run r26 gave 36.4 ps of setup at SS on the
-pattern stream and 12.4 ps of hold at FF on it.
+narrowest are the pattern stream's and the broadcast inputs' setup at SS
+(14.1 and 15.2 ps) and the operand and pattern streams' hold at FF (24.8
+and 25.7 ps). Run r27 gave 44.1 ps of setup at SS on the pattern stream
+and 190.8 ps on the broadcast inputs.
 
 The figures of this section before commit d424314 showed negative hold at
 SS on five input interfaces (the broadcast inputs -49.2 ps, the scan inputs
@@ -435,8 +434,8 @@ When the tile uses the timing models instead, hold at the block's outputs
 is optimistic, because a model's clock-to-output arcs carry the late delay
 alone. The tile must then keep a hold margin at the block's outputs of at
 least the spread between early and late clock-to-output delay, or time hold
-flat. On the final database of run r27 that spread was 130.0 ps at SS
-and 76.3 ps at FF (``scan_out[4]``), with 5% OCV.
+flat. On the final database of run r30 that spread was 149.6 ps at SS
+and 87.0 ps at FF (``scan_out[3]``), with 5% OCV.
 
 10 Caveats
 ==========

@@ -145,8 +145,9 @@ run's reports.
 Not done or unchecked
 =====================
 
-- ``make handoff-figures`` and ``--release`` were not run on run r30, so
-  the integration notes keep run r27's figures.
+- ``make handoff-figures`` renewed sections 5.1 and 9 of the integration
+  notes. Their IR drop and power tables keep run r27's figures, and
+  ``--release`` was not run on run r30.
 - The cause of the read-back violations and of DRT-1231 in a third pass
   was not traced.
 - The free-track check models a pin's access as one free M2 track over it

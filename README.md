@@ -74,9 +74,10 @@ leaves it out).
 Open:
 
 - The hand-off views were rebuilt from run r30 with `make handoff` and
-  pass `make check-views`. `make handoff-figures` and `--release` were not
-  run on it, so the integration notes still give run r27's clock and
-  interface figures, and no release was tagged from run r30.
+  pass `make check-views`, and `make handoff-figures` gave the clock
+  insertion and interface figures of the integration notes (sections 5.1
+  and 9). Their IR drop and power tables still give run r27's figures.
+  `--release` was not run on run r30, and no release was tagged from it.
 - Review cases PR-10, PR-12 and PR-14 (doc/design_review.rst) are open:
   the branch pass of the global-route clock step is to skip the bank, use
   a smaller buffer above the gates, and take a prefix of its own.
