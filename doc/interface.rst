@@ -213,8 +213,10 @@ Query beat for a register still in use      the beat waits in the two-beat
                                             is full
 Core reset against open transfers           transfers completed before the
                                             ready and valid outputs fall are
-                                            dropped with the rows in flight;
-                                            the neighbors restart as the
+                                            dropped with the rows in flight
+                                            (for a beat with count 0 among
+                                            them see specification section
+                                            5.2); the neighbors restart as the
                                             specification states (section 5.3)
 Register-interface reset against an open    the transfer is dropped, its
 AXI transfer                                response is not sent

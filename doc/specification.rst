@@ -510,7 +510,8 @@ Ready and valid outputs are registers cleared by the same registered reset as
 the logic behind them. A port therefore never accepts a transfer while the
 logic behind it is in reset, and no output changes between clock edges.
 Transfers completed before the outputs fall are accepted and then dropped with
-the rest of the domain's state.
+the rest of the domain's state. A beat with count 0 among them may or may not
+set ``pattern_error``.
 
 The timing seen at the ports is listed below, counted in rising edges of the
 domain's clock after the edge at which the reset input is first sampled. A
