@@ -17,9 +17,9 @@ pins are on M9. The function is described in the specification, the ports
 and registers in the interface notes.
 
 Figures in this datasheet name the run and database they come from. Run r30
-is the mended RTL, signed off in both modes with both power ratios met,
-and gives the clock and interface figures of sections 5.1 and 9. Run r27
-is release 1.1, signed off in both modes with both power ratios met.
+is release 1.2, the mended RTL signed off in both modes with both power
+ratios met, and gives the views, clock, drop, power and interface figures
+of sections 2, 5.1, 8 and 9. Run r27 is release 1.1.
 Figures marked r21 come from release 1.0, whose pins,
 outline and interface timing budgets run r27 keeps; its clock tree and
 hold margins differ. Its broadcast registers stand at the west edge
@@ -86,10 +86,11 @@ model given as the slow one (64.5 ps off on the setup of ``op_valid`` on
 the r10 clock tree database) and on a LEF with one pin moved (``make
 check-views-selftest``).
 
-On the final database of run r27, ``make handoff-only check-views`` wrote
-the three models and the views check passed (``check_views: PASS``). The
-clock-to-output arcs of ``prob_valid`` agreed with the block within 0.4 ps
-at every corner. A fast model given as the typical one
+On the final database of run r30, ``make handoff`` wrote the three models
+and the views check passed (``check_views: PASS``). The clock-to-output
+arcs of ``prob_valid`` agreed with the block within 0.4 ps at every corner
+(693.0 ps at SS, 504.7 ps at TT and 397.5 ps at FF, rising), as they did
+on run r27. A fast model given as the typical one
 fails the check, by 4.0 to 35.4 ps on the checks of ``op_valid`` and
 100.4 ps on the clock-to-output arc of ``prob_valid`` (tried on a clock
 tree database, ``make check-views-selftest``).
@@ -287,14 +288,10 @@ Port            Width  Use
 
 In mode ``shift`` both inputs are high, ``clk`` is the only clock, at
 100 MHz, and the tester drives both resets directly. In mode ``func`` both
-are low. The chain lengths measured on the r02 placement were 535 flops on
-chains 0, 1, 3, 4, 6, 8, 9, 11, 12 and 14 (inverting) and 536 on chains 2,
-5, 7, 10, 13 and 15 (not inverting), 8,566 flops in all with one lockup
-latch on chain 15. At the clock tree stage of run r10 the chains trace to
-the same totals, 8,566 flops in 16 chains of 535 to 536 flops and one
-lockup latch. On the final database of run r21 the scan flush traces 16
-chains of 535 to 536 flops with one lockup latch and shifts through all of
-them.
+are low. On the final database of run r30 the scan flush traces 8,736
+flops in 16 chains of 546 flops, none of them inverting, with one lockup
+latch, and shifts through all of them. Run r21, before the mend of the RTL,
+had 8,566 flops in chains of 535 and 536.
 
 8 Power
 =======
@@ -330,31 +327,20 @@ pitch, 4.0 um offset from the core's corner).
 The specification allows a static drop of 2% per rail at full load inside
 the block, measured from its M9 pins with 6 mW for each fakeram7_256x256 and
 1.5 mW for each fakeram7_256x32. The drop of the tile's grid down to the
-block's M9 pins adds to it. The measured figures are listed below.
+block's M9 pins adds to it. The sign-off figures of run r30's final
+database are listed below.
 
-====  ==================  ==========================  ========================
-Rail  Limit in the block  Measured                    Source
-====  ==================  ==========================  ========================
-VDD   2%                  3.53% (24.7 mV, lane 0)     sign-off of run r08
-VSS   2%                  within the limit            sign-off of run r08
-VDD   2%                  1.88% (13.1 mV, lane 0)     sign-off of run r11
-VSS   2%                  0.87% (6.1 mV)              sign-off of run r11
-VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r18
-                          1)
-VSS   2%                  0.95% (6.7 mV)              sign-off of run r18
-VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r20
-                          1)
-VSS   2%                  0.93% (6.5 mV)              sign-off of run r20
-VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r21
-                          1)
-VSS   2%                  0.93% (6.5 mV)              sign-off of run r21
-VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r26
-                          1)
-VSS   2%                  0.89% (6.2 mV)              sign-off of run r26
-VDD   2%                  1.11% (7.7 mV, score bank   sign-off of run r27
-                          1)
-VSS   2%                  0.88% (6.2 mV)              sign-off of run r27
-====  ==================  ==========================  ========================
+====  ==================  ====================================================
+Rail  Limit in the block  Measured
+====  ==================  ====================================================
+VDD   2%                  1.10% (7.72 mV), at score bank 1's macro
+VSS   2%                  0.96% (6.73 mV), at a leaf buffer of lane 0
+====  ==================  ====================================================
+
+Both rails are fed from their M9 pin shapes (13 for VDD, 14 for VSS) as
+ideal sources. Run r27 (release 1.1) gave 1.11% and 0.88%. The halo of
+the macro grid, added in run r13, took VDD from 1.88% to 1.12% (record of
+run r13).
 
 8.3 Power
 ---------
@@ -366,23 +352,24 @@ specification's figures.
 ===============================  =========  =========  ======
 Group                            full_load  half_load  idle
 ===============================  =========  =========  ======
-clock network                    4.772      2.934      0.906
-broadcast registers              0.544      0.548      0.544
-ungated flops                    0.143      0.131      0.120
-rest of the logic                23.270     13.153     2.469
-leakage                          0.046      0.047      0.066
-standard cells                   28.775     16.813     4.105
+clock network                    4.619      2.805      0.882
+broadcast registers              0.542      0.547      0.543
+ungated flops                    0.174      0.164      0.154
+rest of the logic                23.289     13.144     2.435
+leakage                          0.049      0.050      0.069
+standard cells                   28.674     16.710     4.082
 macros (4 x 6.0 + 2 x 1.5)       27.000     27.000     27.000
-block                            55.775     43.813     31.105
+block                            55.674     43.710     31.082
 ===============================  =========  =========  ======
 
 These figures come from the project's power check on the final database
-of run r27 with its SPEF, where idle takes 14.3% and half load 58.4% of
+of run r30 with its SPEF, where idle takes 14.2% and half load 58.3% of
 the standard-cell power at full load, within the specification's 15% and
-60%. Run r21 gave 19.7% and 61.0%. The broadcast bus, whose output wires
-switch in every workload, takes most of the idle figure (2.28 mW in its
-output drivers and repeaters, 0.16 mW in the input buffers that sign-off
-requires at its ports). The rows other than the first two are the check's groups,
+60%. Run r27 (release 1.1) gave 14.3% and 58.4%, and run r21 19.7% and
+61.0%. The broadcast bus, whose output wires switch in every workload,
+takes most of the idle figure (2.24 mW in its output drivers and
+repeaters, 0.16 mW in the input buffers that sign-off requires at its
+ports, from ``make power-report`` on the same database). The rows other than the first two are the check's groups,
 which ``make power-report`` splits further by unit.
 
 9 Hold Margin at the Tile

@@ -329,8 +329,9 @@ the specification's uncertainty. Area is the core.
      - ``r29_clock_eco.rst``
    * - r30
      - ef23f1d (ECO of run r28's routed database)
-     - sign-off (``SIGNOFF PASS`` in both modes, own checks pass); trials
-       2 to 4 failed the ECO step's own checks
+     - sign-off (``SIGNOFF PASS`` in both modes, also with ``--release``,
+       own checks pass), release 1.2; trials 2 to 4 failed the ECO step's
+       own checks
      - +8.7
      - 0
      - +3.2

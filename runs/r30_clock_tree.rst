@@ -116,8 +116,23 @@ run at ``-j 12`` gave:
    SIGNOFF PASS attention_score: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The 614 violations that the router reported on read-back wires are not
-seen by the sign-off's router check, DRC or LVS. The table compares run
-r30 with run r28.
+seen by the sign-off's router check, DRC or LVS. Each of them is a metal
+spacing on M1 or M2 that involves one of the 183 clock nets to which the
+tree builder gave its non-default rule (twice the kit's width and
+spacing, 36 nm apart on M1 to M3), 353 of them against a supply rail. The
+sign-off's router check holds those nets to the LEF's spacing, not to the
+rule's:
+
+::
+
+   PASS  routing      6 of 6 items passed, 1185 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The markers were read from the stage's report and the database's rules.
+Why the route stage of run r28 reported none on the same wires was not
+found by a run.
+
+The table compares run r30 with run r28.
 
 ==========================================  ===========  ===========
 Item                                        Run r28      Run r30
@@ -137,18 +152,30 @@ half load / full load                       58.3%        58.3%
 The own checks passed on run r30's final database (cells, four-state
 reset, scan flush of all 16 chains, both power ratios, floorplan), and
 ``make handoff`` rebuilt the views from it with ``check_views: PASS``. The
-worst clock pin reads 59.0 ps at TT, 1 ps inside the limit, the figure of
-``u_dot_lane_1/slot0_high[218]`` in run r28, which the step leaves below
-its bound (65.2 ps at SS before the ECO). The pin was not named from this
-run's reports.
+worst clock pin reads 59.0 ps at TT, 1 ps inside the limit. It is the
+clock pin of ``u_dot_lane_1/slot0_high[218]``, which the step leaves below
+its bound (65.2 ps at SS before the ECO):
+
+::
+
+   slew/func/TT  59.045 ps (at most 60), u_dot_lane_1/slot0_high[218]$_DFF_P_/CLK; 0 of 8737 pins over
+
+A sign-off run with ``--release`` alone (``-j 12``, 36 minutes) on the
+same database and pending list then passed as release 1.2:
+
+::
+
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS attention_score: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make power-report`` on the final database gave the same ratios and
+renewed the drop and power tables of the integration notes (sections 8.2
+and 8.3).
 
 Not done or unchecked
 =====================
 
-- ``make handoff-figures`` renewed sections 5.1 and 9 of the integration
-  notes. Their IR drop and power tables keep run r27's figures, and
-  ``--release`` was not run on run r30.
-- The cause of the read-back violations and of DRT-1231 in a third pass
-  was not traced.
+- The DRT-1231 of a third router pass was not traced, and no router run
+  tested the cause of the read-back violations given above.
 - The free-track check models a pin's access as one free M2 track over it
   and was compared with the router only at run r29's place.

@@ -30,15 +30,16 @@ commit ef23f1d on run r28's routed database, which mends its two clock
 misses. The figures below come from run r30's sign-off run in both modes
 (figures in [runs/signoff.csv](runs/signoff.csv)) and the own checks on
 its final database, unless another source is named.
-`signoff run signoff/attention_score.toml` gives `SIGNOFF PASS`, and every
-own check passes, so the mended block is signed off.
+`signoff run signoff/attention_score.toml` gives `SIGNOFF PASS`, also
+with `--release`, and every own check passes, so the mended block is
+signed off as release 1.2.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +8.7 ps, no endpoint missed | sign-off r30 |
 | Hold at SS, TT and FF | >= 0 | +3.2 ps at FF, +16.9 ps at TT, +29.7 ps at SS | sign-off r30 |
 | Port registers near the mean clock arrival | within 5% of the period (58.8 ps) at every corner | met at every corner by all 813 (run r28: `u_score_scale/reset_q` 94.1 ps before the mean at SS); the 512 broadcast data registers are an offset group (specification 7.4) | sign-off r30 |
-| Clock slew at TT | <= 60 ps | 59.0 ps worst (run r28: 87.8 ps) | sign-off r30 |
+| Clock slew at TT | <= 60 ps | 59.0 ps worst, `u_dot_lane_1/slot0_high[218]` (run r28: 87.8 ps) | sign-off r30 |
 | Slew and capacitance | Liberty and SDC limits | met at every corner (run r28: worst slew 298.7 ps against 320 ps at SS) | sign-off r30 |
 | A buffer or pad at every switching port | sign-off rule | met | sign-off r30 |
 | Throughput | >= 995 scores per 1,000 cycles | 1,000 (`test=full_load`); 1,000 for rows of 256 and 128 alternating and for random rows under the half rule (`test=half_rule`) | bench |
@@ -71,13 +72,19 @@ the floorplan check. `make final` rebuilds run r30 from run r28's flow
 with the ECO step `flow/eco_tree.tcl` (on by default, `ECO_TREE=0`
 leaves it out).
 
+The hand-off views were rebuilt from run r30 with `make handoff` and
+pass `make check-views`. The integration notes give run r30's views,
+clock insertion, drop, power and interface figures.
+
 Open:
 
-- The hand-off views were rebuilt from run r30 with `make handoff` and
-  pass `make check-views`, and `make handoff-figures` gave the clock
-  insertion and interface figures of the integration notes (sections 5.1
-  and 9). Their IR drop and power tables still give run r27's figures.
-  `--release` was not run on run r30, and no release was tagged from it.
+- The clock pin of `u_dot_lane_1/slot0_high[218]` reads 59.0 ps at TT,
+  1 ps inside the limit.
+- The ECO router reports 614 metal spacings on M1 and M2 on wires read
+  back from run r28, each on a clock net with the tree's non-default
+  rule (double spacing). The sign-off's router check holds those nets to
+  the kit's spacing, and DRC passes. Why run r28's route stage reported
+  none was not found (record of run r30).
 - Review cases PR-10, PR-12 and PR-14 (doc/design_review.rst) are open:
   the branch pass of the global-route clock step is to skip the bank, use
   a smaller buffer above the gates, and take a prefix of its own.
@@ -88,15 +95,22 @@ The power recovery of runs r22 to r26 is in
 [runs/r25_power.rst](runs/r25_power.rst) and
 [runs/r26_power.rst](runs/r26_power.rst).
 
+## Release 1.2
+
+Release 1.2 is run r30's final database, built by the flow of commit
+ef23f1d on run r28's routed database, with `SIGNOFF PASS` in both modes
+and with `--release` (29 passed), idle at 14.2% and half load at 58.3% of
+full load. It is the commit that adds this section, tagged `v1.2`.
+
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, run r27's final database with
+Release 1.1 is commit 621a686 (tag `v1.1`), run r27's final database with
 `SIGNOFF PASS` in both modes and with `--release`, idle at 14.3% and half
 load at 58.4% of full load.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, run r21's final database with
+Release 1.0 is commit 0342f62 (tag `v1.0`), run r21's final database with
 `SIGNOFF PASS` and both power ratios missed (19.7% at idle, 61.0% at half
 load). Its record is [runs/r21_eco.rst](runs/r21_eco.rst).
 
