@@ -339,3 +339,14 @@ the specification's uncertainty. Area is the core.
      - 0 (sign-off router check); DRC passes
      - 41,025
      - ``r30_clock_tree.rst``
+   * - r32
+     - f5e94a0 (clean clone, ``make signoff NUM_CORES=12``)
+     - final database and GDS, DEF equal to run r30's at every compared
+       stage
+     - +8.7
+     - 0
+     - +3.2
+     - 0 on every layer
+     - 0 (as run r30)
+     - 41,025
+     - ``r32_rebuild.rst``

@@ -70,7 +70,9 @@ check on run r30's final netlist: cells, the four-state reset check, the
 scan flush through all 16 chains, both power ratios (14.2% and 58.3%) and
 the floorplan check. `make final` rebuilds run r30 from run r28's flow
 with the ECO step `flow/eco_tree.tcl` (on by default, `ECO_TREE=0`
-leaves it out).
+leaves it out). Run r32 ([runs/r32_rebuild.rst](runs/r32_rebuild.rst))
+rebuilt it in one pass from a clean clone with `make signoff
+NUM_CORES=12`, and its final database writes the same DEF as run r30's.
 
 The hand-off views were rebuilt from run r30 with `make handoff` and
 pass `make check-views`. The integration notes give run r30's views,
@@ -158,5 +160,8 @@ rebuilt whole in one pass. Run r28 at 12 threads took 3 minutes for
 synthesis, 3 for the floorplan, 9 for placement, 32 for the tree step and
 about 45 for global routing with its repairs, 2 h 05 min for detailed
 routing, 9 for the ECO stage, 8 for the final stage, about 29 for the
-sign-off run at 11 threads and 30 for the own checks beside it. `SIGNOFF_FLAGS`
+sign-off run at 11 threads and 30 for the own checks beside it. Run r32,
+the whole build from a clean clone at 12 threads, took 5 h 22 min to the
+GDS, with 2 h 27 min in detailed routing (34 GB) and 62 min in the ECO
+stage. `SIGNOFF_FLAGS`
 takes `--record` or `--release`, never both in one run.
