@@ -341,8 +341,8 @@ the specification's uncertainty. Area is the core.
      - ``r30_clock_tree.rst``
    * - r32
      - f5e94a0 (clean clone, ``make signoff NUM_CORES=12``)
-     - final database and GDS, DEF equal to run r30's at every compared
-       stage
+     - sign-off (``SIGNOFF PASS``, own checks pass), DEF equal to run
+       r30's at every compared stage
      - +8.7
      - 0
      - +3.2

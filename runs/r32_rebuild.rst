@@ -65,16 +65,27 @@ printed the same lines as in run r30:
    eco_tree: 4 cells added, 10 nets to route again
    eco_tree: 614 router violations reported, 0 shorts or on changed nets or new cells
 
-The final database therefore holds run r30's layout, whose sign-off in both modes
-and with ``--release`` gave ``SIGNOFF PASS`` and whose own checks pass.
-``make signoff`` went on to the sign-off run on the rebuilt database,
-which had not ended when this record was written.
+The sign-off run of ``make signoff`` on the rebuilt database (``-j 12``,
+32 minutes) passed:
+
+::
+
+   PASS  clocks       13 of 13 items passed, 1899 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS attention_score: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Outside the project's own checkout the lock files are not found, so
+``lock`` is not applicable there. The own checks were started by hand
+with ``scripts/own_checks.sh`` on the same database beside the sign-off
+run and passed (5 of 5, idle 14.2%, half load 58.3%). The copy that
+``make signoff`` starts after the sign-off run was stopped after its
+first two checks had passed, because it repeats them.
 
 Not done or unchecked
 =====================
 
-- The sign-off run and the own checks of ``make signoff`` on the rebuilt
-  database had not ended when this record was written. The DEF
-  comparison stands in for them.
+- The lock was not compared in the clean clone's sign-off run. The
+  release run of run r30 in the project's checkout compared it (3 of 3
+  items passed).
 - The GDS files and the databases' other contents were not compared.
 - Only 12 threads, the count of runs r28 and r30, was tried.

@@ -72,7 +72,8 @@ the floorplan check. `make final` rebuilds run r30 from run r28's flow
 with the ECO step `flow/eco_tree.tcl` (on by default, `ECO_TREE=0`
 leaves it out). Run r32 ([runs/r32_rebuild.rst](runs/r32_rebuild.rst))
 rebuilt it in one pass from a clean clone with `make signoff
-NUM_CORES=12`, and its final database writes the same DEF as run r30's.
+NUM_CORES=12`. Its final database writes the same DEF as run r30's, and
+its sign-off run gave `SIGNOFF PASS` with every own check passing.
 
 The hand-off views were rebuilt from run r30 with `make handoff` and
 pass `make check-views`. The integration notes give run r30's views,
