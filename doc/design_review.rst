@@ -88,8 +88,8 @@ or run that covers it.
      - Two query registers per lane, selected by the row parity that travels
        with each index.
      - ``test=full_load`` (rows of 64 and 65 alternating, a new query each,
-       ``FIGURE scores_per_kcycle``); ``test=lengths`` (rows of 1, 2 and 3
-       back to back)
+       an index in every cycle of the scoring phase); ``test=lengths``
+       (rows of 1, 2 and 3 back to back)
    * - DR-4
      - A synchronous reset misses gated flops, and ready outputs cleared late
        let ports accept transfers while the logic behind them is in reset.

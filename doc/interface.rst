@@ -252,8 +252,9 @@ statistics, the status flags and the broadcast stage in every cycle.
 Run                    Content
 =====================  ==========================================================
 ``test=full_load``     one head of 256 tokens, then rows of 64 and 65 indices
-                       alternating with a new query each, one index a cycle;
-                       prints ``FIGURE scores_per_kcycle``; power workload
+                       alternating with a new query each, one index in every
+                       cycle of the scoring phase; prints ``FIGURE
+                       scores_per_kcycle``; power workload
 ``test=half_load``     the same rows at one index every two cycles
 ``test=idle``          no operand, pattern or register traffic
 ``test=backpressure``  rows of 128, 64 and 128 with ``prob_ready`` low for 120
@@ -269,8 +270,9 @@ Run                    Content
 ``test=half_rule``     rows of 256 and 128 alternating, and random rows of 32
                        to 256 that keep the half rule, with both streams
                        offering a beat in every cycle, each at least 995
-                       scores per 1,000 cycles; cycles a row for rows of 1
-                       to 9, 12, 16 and 28 indices
+                       scores per 1,000 cycles and one index in every cycle
+                       of the scoring phase; cycles a row for rows of 1 to
+                       9, 12, 16 and 28 indices
 ``test=lengths``       rows of 1 to 256 with short rows after long ones, the
                        latency bound checked on every row
 ``test=value_edges``   subnormals, zeros, largest values, signs, rounding ties,

@@ -1106,7 +1106,10 @@ self-checking testbench ``tb/attention_score_tb.sv`` runs the cases listed in
 cycles, measured at the pattern port: the indices of all beats of the scoring
 phase except the last, over the cycles from the handshake of its first beat
 to that of its last beat. It also prints the whole-run figure, probabilities
-per 1,000 cycles from reset to the last probability, beside it.
+per 1,000 cycles from reset to the last probability, beside it. Rows that
+keep the half rule cost no cycle (section 3.4), so in ``test=full_load`` and
+in both cases of ``test=half_rule`` the cycles of the scoring phase must
+equal its indices, which is a figure of exactly 1,000.
 
 Line and branch coverage of the RTL over all runs is 99.75% and 99.34%, with
 nothing excluded. The lines not reached are two leading-one cases of the
