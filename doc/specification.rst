@@ -315,9 +315,10 @@ not read it, or a beat waits in the output FIFO behind the output register.
 --------------------------------------------
 
 The first probability of a row leaves the block (``prob_valid`` high) within
-32 cycles of the handshake of the pattern beat that holds the row's end,
-whenever ``prob_ready`` is high from that handshake to that probability,
-whatever back-pressure came before. The count starts at that handshake
+32 cycles of the handshake of the pattern beat that holds the row's end (the
+beat with the row-end flag, also for a row cut at 256 indices), whenever
+``prob_ready`` is high from that handshake to that probability, whatever
+back-pressure came before. The count starts at that handshake
 because the P·V unit sees nothing earlier.
 
 The walker accepts a pattern beat only when at most two indices will be left in
